@@ -2,7 +2,9 @@
 # Each level's placed design and flow settings are held to the floorplan and
 # scan targets of the specification. The check is also run on a damaged copy
 # of each layout, where it must fail.
-CHECK_TARGETS = $($(1)_ENV) PIN_ORDER=flow/ulc_top/pin_order.txt CHECK_STAGE=$(2) CHECK_DB=build/$(1)/$(3) \
+
+# The check of one database, where SETTINGS replace the level's own: $(call CHECK_TARGETS,LEVEL,STAGE,DATABASE,SETTINGS)
+CHECK_TARGETS = $($(1)_ENV) PIN_ORDER=flow/ulc_top/pin_order.txt CHECK_STAGE=$(2) CHECK_DB=build/$(1)/$(3) $(4) \
   $(OPENROAD) flow/scripts/check_targets.tcl
 
 targets-ulc_tile: build/ulc_tile/2_floorplan.odb build/ulc_tile/4_place.odb
@@ -16,27 +18,51 @@ targets-ulc_top: build/ulc_top/2_floorplan.odb
 	$(call CHECK_TARGETS,ulc_top,floorplan,2_floorplan.odb) > build/ulc_top/targets/floorplan.log 2>&1 || { grep TARGET build/ulc_top/targets/floorplan.log; exit 1; }
 	@grep -h '^TARGETS' build/ulc_top/targets/floorplan.log
 
-# The damaged copies must fail on the pin edge, and the tile's on its first
-# chain, the top's on a tile's orientation and the pin order.
-targets-damaged-ulc_tile: build/ulc_tile/4_place.odb
+# A damaged copy in build/LEVEL/targets: $(call DAMAGE_LAYOUT,LEVEL,DAMAGES,DATABASE,COPY)
+DAMAGE_LAYOUT = $($(1)_ENV) DAMAGE="$(2)" CHECK_DB=build/$(1)/$(3) DAMAGED_DB=build/$(1)/targets/$(4) \
+  $(OPENROAD) flow/scripts/damage_layout.tcl
+
+# The damaged copies must fail on the pin edge and a pin above the routing
+# layers, the tile's on its first chain and the top's on a tile's orientation
+# and the pin order. A tile floorplan with a smaller core must fail on the
+# starting utilization, a top floorplan with one channel opened to 12 um on
+# the channels, and each level run with signals routed one layer too high on
+# the routing layer. The channel is damaged in a copy of its own, because the
+# turned tile overlaps its neighbour and fails the channels as well.
+targets-damaged-ulc_tile: build/ulc_tile/2_floorplan.odb build/ulc_tile/4_place.odb
 	@mkdir -p build/ulc_tile/targets
-	$(ulc_tile_ENV) CHECK_DB=build/ulc_tile/4_place.odb DAMAGED_DB=build/ulc_tile/targets/damaged.odb \
-	  $(OPENROAD) flow/scripts/damage_layout.tcl > build/ulc_tile/targets/damage.log 2>&1
+	$(call DAMAGE_LAYOUT,ulc_tile,pin_side scan_chain pin_layer,4_place.odb,damaged.odb) > build/ulc_tile/targets/damage.log 2>&1
 	! $(call CHECK_TARGETS,ulc_tile,place,targets/damaged.odb) > build/ulc_tile/targets/damaged.log 2>&1
 	grep -q 'TARGET FAIL pin_side' build/ulc_tile/targets/damaged.log
 	grep -q 'TARGET FAIL scan_chain_0' build/ulc_tile/targets/damaged.log
+	grep -q 'TARGET FAIL pin_layers' build/ulc_tile/targets/damaged.log
+	$(call DAMAGE_LAYOUT,ulc_tile,core,2_floorplan.odb,damaged_floorplan.odb) > build/ulc_tile/targets/damage_floorplan.log 2>&1
+	! $(call CHECK_TARGETS,ulc_tile,floorplan,targets/damaged_floorplan.odb) > build/ulc_tile/targets/damaged_floorplan.log 2>&1
+	grep -q 'TARGET FAIL start_utilization' build/ulc_tile/targets/damaged_floorplan.log
+	! $(call CHECK_TARGETS,ulc_tile,floorplan,2_floorplan.odb,MAX_ROUTING_LAYER=M6) > build/ulc_tile/targets/damaged_layers.log 2>&1
+	grep -q 'TARGET FAIL routing_top_layer' build/ulc_tile/targets/damaged_layers.log
+	@grep -h 'TARGET FAIL' build/ulc_tile/targets/damaged.log build/ulc_tile/targets/damaged_floorplan.log \
+	  build/ulc_tile/targets/damaged_layers.log
 	@echo "damaged ulc_tile layout fails as it must"
 
 targets-damaged-ulc_top: build/ulc_top/2_floorplan.odb
 	@mkdir -p build/ulc_top/targets
-	$(ulc_top_ENV) CHECK_DB=build/ulc_top/2_floorplan.odb DAMAGED_DB=build/ulc_top/targets/damaged.odb \
-	  $(OPENROAD) flow/scripts/damage_layout.tcl > build/ulc_top/targets/damage.log 2>&1
+	$(call DAMAGE_LAYOUT,ulc_top,pin_side scan_chain tile_orientation pin_layer,2_floorplan.odb,damaged.odb) \
+	  > build/ulc_top/targets/damage.log 2>&1
 	! $(call CHECK_TARGETS,ulc_top,floorplan,targets/damaged.odb) > build/ulc_top/targets/damaged.log 2>&1
 	grep -q 'TARGET FAIL pin_side' build/ulc_top/targets/damaged.log
 	grep -q 'TARGET FAIL tile_orientation' build/ulc_top/targets/damaged.log
 	grep -q 'TARGET FAIL pin_order' build/ulc_top/targets/damaged.log
+	grep -q 'TARGET FAIL pin_layers' build/ulc_top/targets/damaged.log
+	$(call DAMAGE_LAYOUT,ulc_top,channel_east,2_floorplan.odb,damaged_channel.odb) > build/ulc_top/targets/damage_channel.log 2>&1
+	! $(call CHECK_TARGETS,ulc_top,floorplan,targets/damaged_channel.odb) > build/ulc_top/targets/damaged_channel.log 2>&1
+	grep -q 'TARGET FAIL channels: .* 0 overlaps' build/ulc_top/targets/damaged_channel.log
+	! $(call CHECK_TARGETS,ulc_top,floorplan,2_floorplan.odb,MAX_ROUTING_LAYER=M8) > build/ulc_top/targets/damaged_layers.log 2>&1
+	grep -q 'TARGET FAIL routing_top_layer' build/ulc_top/targets/damaged_layers.log
+	@grep -h 'TARGET FAIL' build/ulc_top/targets/damaged.log build/ulc_top/targets/damaged_channel.log \
+	  build/ulc_top/targets/damaged_layers.log
 	@echo "damaged ulc_top layout fails as it must"
 
-targets: targets-ulc_tile targets-ulc_top targets-damaged-ulc_tile targets-damaged-ulc_top
+targets: targets-ulc_tile targets-ulc_top targets-damaged-ulc_tile targets-damaged-ulc_top channels-damaged-ulc_top
 
 .PHONY: targets targets-ulc_tile targets-ulc_top targets-damaged-ulc_tile targets-damaged-ulc_top

@@ -276,7 +276,7 @@ if {$level eq "ulc_top"} {
       }
       if {$above && [$b yMin] >= [$a yMax]} {
         set gap [expr {[$b yMin] - [$a yMax]}]
-        if {$gap < [um 20000]} {
+        if {[um $gap] < 20.0} {
           set widest [expr {max($widest, $gap)}]
         }
       }
