@@ -86,10 +86,10 @@ build/$(1)/physical.vars: FORCE
 # Settings of the stages from the clock tree on, kept apart so that a change
 # there does not rebuild the floorplan.
 $(1)_BACKEND_ENV = CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
-  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) $$($(1)_BACKEND_EXTRA)
 
 build/$(1)/backend.vars: FORCE
-	$$(call settings,$$@,$$($(1)_BACKEND_ENV))
+	$$(call settings,$$@,$$(strip $$($(1)_BACKEND_ENV)))
 
 build/$(1)/1_synth.v: $$($(1)_RTL) $$($(1)_MACRO_LIBS_SS) flow/scripts/synth.tcl build/$(1)/synth.vars
 	$$(call run,$(1),1_synth,LEVEL=$(1) LEVEL_BUILD=build/$(1) LANES=$(LANES) SYNTH_RTL="$$($(1)_RTL)" \
@@ -216,3 +216,5 @@ ci-flow: ci-ulc_tile
 -include flow/checks.mk
 -include tests/ci.mk
 -include tests/checks.mk
+-include flow/flat.mk
+-include flow/own_checks.mk

@@ -654,6 +654,28 @@ at the top and 0.5% inside a tile. At the typical corner (0.7 V) that is
 10.5 mV from the bumps to a tile's M5 pins and 3.5 mV from there to any cell.
 The SRAM counts as 3 mW, which is an estimate.
 
+Bumps
+-----
+
+The block is fed from micro-bumps above it, and its supply enters only there.
+The bumps are 16 um pads on a 40 um checkerboard centred on the die, VDD and
+VSS alternating, so each rail's nearest bumps are 56.6 um apart:
+
+=====================  ============================================
+item                   value
+=====================  ============================================
+array                  9 columns by 8 rows, from (16.742, 23.662) um
+bumps                  36 on VDD and 36 on VSS
+pad                    16 um square, over the M9 straps
+feed points            every M9 strap of the bump's rail under its pad,
+                       3 for each bump
+=====================  ============================================
+
+Sign-off reads the feed points from ``signoff/ulc_top.bumps.toml``, which is
+written from the built grid by ``make bump-plan-ulc_top`` and compared with it
+by ``make bump-check-ulc_top``. A tile is fed over its own M5 pins from the
+top's grid, so its drop adds to the top's at the tile's pins.
+
 Vt policy
 =========
 

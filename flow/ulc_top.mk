@@ -34,6 +34,16 @@ ulc_top_MIN_CLOCK_LAYER = M4
 # PLACEMENT
 ulc_top_PLACE_DENSITY = 0.55
 
+# CLOCK TREE
+# The SRAM is hung on the register tree once the tree stands. Leaves are kept
+# small and dummy loads are left out, since both spread the arrivals of the
+# spine's registers. The top's own chains are put in clock leaf order after
+# the tree, which removes most shift hold misses, and hold repair may add
+# buffers up to 30% of the cells, for the gated groups in the spine.
+ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" \
+  CTS_ARGS="-sink_clustering_max_diameter 40 -sink_clustering_size 20 -balance_levels -dont_use_dummy_load" \
+  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30
+
 # SCAN
 ulc_top_SCAN_FIRST = 16
 ulc_top_SCAN_CHAINS = 4
@@ -63,3 +73,19 @@ report-psum-ulc_top: build/ulc_top/psum_paths.rpt
 	@grep -E '^PSUM|slack' $<
 
 .PHONY: report-psum-ulc_top
+
+# BUMP PLAN
+# Sign-off feeds the top's supply at the bumps alone. Their feed points are
+# written from the grid's M9 straps, and the committed copy must match the
+# grid as built.
+bump-plan-ulc_top: build/ulc_top/3_pdn.odb flow/ulc_top/bump_plan.tcl
+	BUMP_DB=$< BUMP_TOML=signoff/ulc_top.bumps.toml $(OPENROAD) flow/ulc_top/bump_plan.tcl
+
+bump-check-ulc_top: build/ulc_top/3_pdn.odb flow/ulc_top/bump_plan.tcl
+	BUMP_DB=$< BUMP_TOML=build/ulc_top/bumps.toml $(OPENROAD) flow/ulc_top/bump_plan.tcl > build/ulc_top/bumps.log 2>&1 \
+	  || { tail -n 5 build/ulc_top/bumps.log; exit 1; }
+	@cmp -s build/ulc_top/bumps.toml signoff/ulc_top.bumps.toml \
+	  || { echo "signoff/ulc_top.bumps.toml does not match the grid; run make bump-plan-ulc_top"; exit 1; }
+	@echo "bump plan matches the grid"
+
+.PHONY: bump-plan-ulc_top bump-check-ulc_top

@@ -1,4 +1,4 @@
-include = "signoff/ulc_top.limits.toml"
+include = ["signoff/ulc_top.limits.toml", "signoff/ulc_top.bumps.toml"]
 design = "designs/ulc_top.json"
 
 [files]

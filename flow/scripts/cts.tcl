@@ -11,11 +11,53 @@ set_dont_use $::env(FLOW_DONT_USE)
 # latency reported too long.
 set_wire_rc -clock -layers {M4 M5}
 
+# LATE MACROS
+# The tree builder puts SRAMs on one macro tree with the hardened blocks and
+# clocks them well before the registers. Their clock pins are taken off the
+# clock here and hung on the leaf net of the nearest register once the tree
+# stands.
+set block [ord::get_db_block]
+set late_masters [expr {[info exists ::env(CTS_LATE_MACROS)] ? $::env(CTS_LATE_MACROS) : ""}]
+set late_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $late_masters} {
+    set iterm [$inst findITerm clk]
+    lappend late_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # CLOCK TREE
 repair_clock_inverters
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$cts_args
 detailed_placement
+
+foreach iterm $late_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  set leaf_net [[$nearest findITerm CLK] getNet]
+  $iterm connect $leaf_net
+  puts [format "%s/%s hung on %s of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$leaf_net getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+}
+
+# SCAN ORDER
+if {[info exists ::env(SCAN_REORDER)]} {
+  source flow/scripts/scan_reorder.tcl
+}
 
 # CONSTRAINTS ON THE TREE
 # The SDC is read again once the tree stands, so the port budgets count from
@@ -30,7 +72,8 @@ source flow/scripts/scan_paths.tcl
 estimate_parasitics -placement
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+set hold_buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $hold_buffers -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $::env(LEVEL_BUILD)/6_1_cts.placement.rpt
