@@ -6,7 +6,7 @@ CI_DIR := build/ci
 CI_SIGNOFF_CORES ?= 4
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_DIR)/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out $(CI_DIR)/$*-function
 
 ci-model:
 	$(PYTHON) model/test_model.py

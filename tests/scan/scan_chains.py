@@ -146,7 +146,10 @@ class Netlist:
                 net = self.net(pins[output])
             else:
                 instance, index = step
-                length, block_inverted = self.blocks[self.instances[instance][0]][index]
+                table = self.blocks[self.instances[instance][0]]
+                if index not in table:
+                    fail(f"chain {chain}: {instance} chain {index} is not in its chain table")
+                length, block_inverted = table[index]
                 flops += length
                 inverted ^= block_inverted
                 segments.append(f"{instance}:{index}")
@@ -246,6 +249,17 @@ def main():
     print(f"{scan_flops} scan flops, {len(missing)} flops off every chain")
     if missing:
         fail(f"{len(missing)} flops are on no chain, first {missing[0]}")
+
+    # A block chain left out of the top's chains would only shorten the
+    # traced length, so the simulation alone would not see it.
+    block_flops = 0
+    for name, (master, pins) in netlist.instances.items():
+        for index, (length, block_inverted) in netlist.blocks.get(master, {}).items():
+            if (name, index) not in netlist.on_chain:
+                fail(f"{name} chain {index} is on no chain")
+            block_flops += length
+    if block_flops:
+        print(f"{block_flops} flops on block chains")
 
     open(arguments.table, "w").write("\n".join(table) + "\n")
     open(arguments.plusargs, "w").write(" ".join(plusargs) + "\n")
