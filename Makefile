@@ -135,9 +135,10 @@ runs/$(1)_layout.png: build/$(1)/6_final.gds flow/scripts/layout_image.py
 
 # The views come from the latest legal database and the functional SDC
 # without its driving cells, one corner a session. Global placement is
-# skipped, since its cells may still overhang the core. A hand-off always
-# takes the final database, even where an earlier one is all that exists yet.
-$(1)_HANDOFF_GOAL = $$(filter all handoff-$(1),$$(or $$(MAKECMDGOALS),all))
+# skipped, since its cells may still overhang the core. A hand-off or a
+# sign-off run always takes the final database, even where an earlier one is
+# all that exists yet.
+$(1)_HANDOFF_GOAL = $$(filter all handoff-$(1) signoff signoff-%,$$(or $$(MAKECMDGOALS),all))
 $(1)_VIEW_DB ?= $$(if $$($(1)_HANDOFF_GOAL),build/$(1)/6_final.odb,$$(or $$(lastword $$(wildcard $$(addprefix build/$(1)/,$$(VIEW_STAGES)))),build/$(1)/5_repair.odb))
 
 build/$(1)/views/$(1).sdc: constraints/$(1)_func.sdc
@@ -208,7 +209,27 @@ synth-ulc_tile-lanes3: build/synth-ulc_tile-lanes3/1_synth.v
 
 ci-flow: ci-ulc_tile
 
-.PHONY: all ci-flow synth-ulc_tile-lanes3 FORCE
+# SIGN-OFF
+# Every level is built to GDS and its hand-off views, the tile first, and
+# each level's whole sign-off run follows, then the project's own checks.
+# Every step runs, so that one failure does not hide the others.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = signoff-ulc_tile signoff-ulc_top own-targets flat-timing flat-timing-bad checks
+
+signoff-%: handoff-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff:
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "[signoff] $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF STEPS PASSED"
+
+.PHONY: all ci-flow signoff synth-ulc_tile-lanes3 FORCE
 
 # OTHER AREAS
 -include flow/ulc_top.mk

@@ -1,5 +1,6 @@
 include = ["signoff/ulc_top.limits.toml", "signoff/ulc_top.bumps.toml"]
 design = "designs/ulc_top.json"
+patience = 4
 
 [files]
 synth = "build/ulc_top/1_synth.v"
