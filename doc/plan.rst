@@ -590,12 +590,30 @@ The first routed tile was built from the netlist before the current RTL
 (the phasor multiplier has since been rewritten). Both runs are described in
 their run records, "First routed tile" and "Tile rebuilt on the current RTL".
 
-At the top, the tiles' ``clk`` pins and the SRAM's are sinks of the same
-tree builder. The tile's timing view carries its clock insertion delay as
-its clock tree path, and the builder takes a macro's insertion delay into
-account by default, so the tiles' registers are balanced against the top's.
-The top's tree is yet to be built, and its first run record will report the
-balance and the arrivals at the port registers.
+At the top, the tiles' ``clk`` pins are sinks of the tree builder's macro
+tree. The tile's timing view carries its clock insertion delay (187 to 204 ps
+at SS) as its clock tree path, and the builder balances the tiles' pins that
+much earlier than the top's registers. The top's tree differs from the
+tile's in four ways:
+
+- The SRAM's clock pin is taken off the clock before the tree is built and
+  hung afterwards on the leaf net of the nearest register, because the
+  builder would otherwise put it on the macro tree and clock it well before
+  the registers that read it.
+- Leaves span at most 40 um and take at most 20 sinks, levels are balanced,
+  and no dummy loads are added. A dummy load on one leaf added 150 ps there
+  at FF in a trial.
+- Chains 16 to 19 are put in clock leaf order once the tree stands (the
+  flops of one leaf net stay together, and the leaves follow their flops'
+  mean position in the placed chain). Without it, 1,477 scan inputs missed
+  hold before repair, and 122 with it.
+- Hold repair may add buffers up to 30% of the cells, since the gated groups
+  of the sample spine and the weight bus are clocked after the free
+  registers that feed them.
+
+The arrivals that the top's run records give are those of the top's own
+registers and of the tiles' pins. Flat timing (section Sign-off) shows the
+balance against the tiles' registers.
 
 Tile port budgets
 =================

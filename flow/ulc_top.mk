@@ -48,6 +48,11 @@ ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" \
 ulc_top_SCAN_FIRST = 16
 ulc_top_SCAN_CHAINS = 4
 
+# ECO
+# The routed top is repaired once more for slew into the tiles and for hold,
+# and routed again where that touched it.
+ulc_top_ECO = 1
+
 $(eval $(call level_rules,ulc_top))
 
 # LAYOUT PICTURE

@@ -11,6 +11,7 @@ detailed_route -output_drc $report.drc.rpt -output_maze $report.maze.log -drc_re
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
 if {$violations > 0} {
+  write_db $::env(LEVEL_BUILD)/6_3_detail_route.failed.odb
   error "detailed route left $violations violations, see $report.drc.rpt"
 }
 if {![design_is_routed]} {

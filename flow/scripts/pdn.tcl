@@ -10,6 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # GRID
 source $::env(LEVEL_DIR)/pdn.tcl
 pdngen
+if {[file exists $::env(LEVEL_DIR)/pdn_finish.tcl]} {
+  source $::env(LEVEL_DIR)/pdn_finish.tcl
+}
 
 # CHECKS
 foreach net {VDD VSS} {
