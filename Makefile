@@ -120,18 +120,11 @@ build/$(1)/6_2_global_route.odb: build/$(1)/6_1_cts.odb flow/scripts/global_rout
 build/$(1)/6_3_detail_route.odb: build/$(1)/6_2_global_route.odb flow/scripts/detail_route.tcl
 	$$(call run,$(1),6_3_detail_route,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/detail_route.tcl)
 
-# A level with $(1)_ECO set is repaired once more on its routed database,
-# by script, and routed again where the repair touched it.
-build/$(1)/6_4_eco.odb: build/$(1)/6_3_detail_route.odb flow/scripts/eco.tcl
-	$$(call run,$(1),6_4_eco,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/eco.tcl)
-
-$(1)_ROUTED_DB = build/$(1)/$$(if $$($(1)_ECO),6_4_eco,6_3_detail_route).odb
-
 # The database and DEF are written before extraction, which drops the
 # router's patches. The netlist and SPEF come from the same session.
-build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: $$($(1)_ROUTED_DB) \
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_3_detail_route.odb \
   flow/scripts/final.tcl flow/scripts/port_clocks.tcl
-	$$(call run,$(1),6_final,$$($(1)_ENV) $$($(1)_BACKEND_ENV) ROUTED_DB=$$($(1)_ROUTED_DB) $$(OPENROAD) flow/scripts/final.tcl)
+	$$(call run,$(1),6_final,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/final.tcl)
 
 build/$(1)/6_final.gds: build/$(1)/6_final.def flow/scripts/gds.py
 	$$(call run,$(1),6_gds,$$(KLAYOUT) -zz -rd design_name=$(1) -rd def_file=build/$(1)/6_final.def -rd gds_file=$$@ -r flow/scripts/gds.py)
@@ -169,7 +162,6 @@ repair-$(1): build/$(1)/5_repair.odb
 cts-$(1): build/$(1)/6_1_cts.odb
 global-route-$(1): build/$(1)/6_2_global_route.odb
 detail-route-$(1): build/$(1)/6_3_detail_route.odb
-eco-$(1): build/$(1)/6_4_eco.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 picture-$(1): runs/$(1)_layout.png
@@ -195,7 +187,7 @@ tcl-$(1):
 clean-$(1):
 	rm -rf build/$(1)
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) repair-$(1) cts-$(1) global-route-$(1) detail-route-$(1) eco-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) repair-$(1) cts-$(1) global-route-$(1) detail-route-$(1) \
   final-$(1) gds-$(1) picture-$(1) views-$(1) handoff-$(1) ci-$(1) tcl-$(1) clean-$(1)
 endef
 

@@ -39,19 +39,16 @@ ulc_top_PLACE_DENSITY = 0.55
 # small and dummy loads are left out, since both spread the arrivals of the
 # spine's registers. The top's own chains are put in clock leaf order after
 # the tree, which removes most shift hold misses, and hold repair may add
-# buffers up to 30% of the cells, for the gated groups in the spine.
+# buffers up to 30% of the cells, for the gated groups in the spine. The
+# kit's 320 ps slew limit is set on every pin at global route, since the
+# tile's view has none on its inputs.
 ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" \
   CTS_ARGS="-sink_clustering_max_diameter 40 -sink_clustering_size 20 -balance_levels -dont_use_dummy_load" \
-  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30
+  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320
 
 # SCAN
 ulc_top_SCAN_FIRST = 16
 ulc_top_SCAN_CHAINS = 4
-
-# ECO
-# The routed top is repaired once more for slew into the tiles and for hold,
-# and routed again where that touched it.
-ulc_top_ECO = 1
 
 $(eval $(call level_rules,ulc_top))
 

@@ -1,5 +1,5 @@
 source flow/scripts/corners.tcl
-read_db $::env(ROUTED_DB)
+read_db $::env(LEVEL_BUILD)/6_3_detail_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set report $::env(LEVEL_BUILD)/6_final

@@ -12,6 +12,15 @@ set report $::env(LEVEL_BUILD)/6_2_global_route
 pin_access
 global_route -congestion_report_file $report.congestion.rpt -verbose
 
+# PIN SLEW LIMIT
+# A hardened block's timing view gives its input pins no slew limit, so long
+# nets into the tiles would keep up to 1 ns of slew, which the tile's first
+# gates see in flat timing. Where PIN_MAX_TRANSITION is set, that limit holds
+# on every pin.
+if {[info exists ::env(PIN_MAX_TRANSITION)]} {
+  set_max_transition $::env(PIN_MAX_TRANSITION) [current_design]
+}
+
 # REPAIR ON ROUTED WIRES
 # Each repair moves a few cells, and only the nets that the legalizer
 # touched are routed again.
@@ -28,6 +37,17 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $hold_b
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_timing.rpt
+
+# Hold buffers load the nets that they split, so under the pin slew limit the
+# electrical repair runs once more, and hold after it.
+if {[info exists ::env(PIN_MAX_TRANSITION)]} {
+  estimate_parasitics -global_routing
+  repair_design -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $hold_buffers -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
+}
 check_placement -verbose -report_file_name $report.placement.rpt
 
 # REPORTS
