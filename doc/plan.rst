@@ -731,3 +731,33 @@ has a typical timing view only, so the constraints derate its own arcs by
 across both levels must close at both corners, so the tile's hold repair
 keeps a few picoseconds of margin for the difference between flat and block
 timing.
+
+Sign-off
+========
+
+``make signoff`` builds both levels from the RTL to GDS and their hand-off
+views, the tile first, runs the whole ``signoff run`` of each level and then
+the project's own checks. Every step runs even when an earlier one fails,
+and the command ends with the list of failed steps.
+
+The project's own checks cover what the sign-off command leaves out:
+
+=========================================  ============================================
+check                                      target
+=========================================  ============================================
+``make targets``                           floorplan, pins, layers, channels, start
+                                           utilization, scan flops and chains
+``make slvt-ulc_tile``, ``slvt-ulc_top``   SLVT at most 25% of each level's cells
+``make ir-sum``                            drop at most 0.5% in a tile, 1.5% at the
+                                           top and 2% summed
+``make flat-timing``                       setup and hold of the top with the tiles'
+                                           netlists and SPEF, at SS and FF
+``make checks``                            four-state reset simulation, and the scan
+                                           shift simulation of both final netlists
+``make bump-check-ulc_top``                the feed points match the built grid
+=========================================  ============================================
+
+Each check has a run on a bad input that must fail (``make own-targets``
+runs the target scripts with theirs, ``make flat-timing-bad`` the flat
+timing's). Flat timing takes sign-off's layout and per-corner SPEF of each
+level where sign-off has run, and loads one corner a session.

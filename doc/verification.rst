@@ -501,6 +501,60 @@ of them fails on its own.
      - reset after a TABLE_WRITE's last word
      - resets
 
+Own checks
+==========
+
+Beside the bench and the sign-off command, the project runs these scripts.
+Each has a run on a bad input that must fail, and each fails when an input
+is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - what it runs
+     - bad input that fails it
+   * - four-state reset simulation (``make fourstate``)
+     - the top's RTL in Icarus with every data input unknown; no control
+       output may be unknown once the reset has acted
+     - the reset held high from time zero
+   * - scan shift simulation (``make scan-ulc_tile``, ``scan-ulc_top``)
+     - each chain traced from ``scan_in`` to ``scan_out`` in the final
+       netlist, then zeros, ones, 0011 and random bits shifted through all
+       chains (the tile in Icarus, the top in Verilator with the tile's
+       netlist)
+     - a copy with one scan input tied low, which must fail on exactly one
+       chain
+   * - floorplan and scan targets (``make targets``)
+     - outline, pin edge and order, pin and routing layers, tile orientation,
+       channels above, below and beside the tiles, SRAM place, keep-outs,
+       scan flops, enables and chains, start utilization
+     - damaged copies: pins moved, a chain cut, a tile turned, a pin raised,
+       a channel opened to 12 um, a smaller tile core, a higher routing layer
+   * - SLVT share (``make slvt-ulc_tile``, ``slvt-ulc_top``)
+     - the level's own cells in its final netlist by threshold flavour, fill,
+       decap and tap cells left out
+     - a copy with every third cell renamed to SLVT, and one with a cell of
+       no known flavour
+   * - summed static drop (``make ir-sum``)
+     - the drop of each level's whole sign-off run on the database that
+       stands, against 0.5%, 1.5% and 2% summed
+     - a copy of the tile's report at 2.1%, and one without the ir check
+   * - flat timing (``make flat-timing``)
+     - the top with its 16 tiles as netlists and SPEF in sta, one corner a
+       session, setup and hold at SS and FF
+     - one tile copy read without its SPEF, and the period cut to 600 ps
+   * - bump plan (``make bump-check-ulc_top``)
+     - the feed points written again from the built grid and compared with
+       the committed ones
+     - a copy of the plan with its first feed point moved 0.1 nm
+
+The channel check first compared the gaps above and below the tiles in
+database units with 20 um, so it measured only the channels beside the
+tiles. The bad input with a channel opened above a tile showed it, and the
+check now measures both.
+
 Edges that the interface now fixes
 ==================================
 
@@ -545,5 +599,5 @@ Not checked
 - The markers run on the LANES = 3 build.
 - Scan, since ``scan_en`` is held low, and unknown values, since Verilator
   simulates two states. The scan shift simulation and the four-state reset
-  simulation are separate scripts, not yet in the repository.
+  simulation cover them (section Own checks).
 - R5, which is a placement case.

@@ -64,7 +64,8 @@ channels-damaged-ulc_top:
 
 # ALL OWN TARGETS
 # Every check runs, so that one failure does not hide the others.
-OWN_TARGETS = targets slvt-ulc_tile slvt-ulc_top slvt-damaged ir-sum ir-sum-damaged
+OWN_TARGETS = targets slvt-ulc_tile slvt-ulc_top slvt-damaged ir-sum ir-sum-damaged bump-check-ulc_top \
+  bump-check-damaged-ulc_top
 
 own-targets:
 	@failed=; \

@@ -83,11 +83,22 @@ report-psum-ulc_top: build/ulc_top/psum_paths.rpt
 bump-plan-ulc_top: build/ulc_top/3_pdn.odb flow/ulc_top/bump_plan.tcl
 	BUMP_DB=$< BUMP_TOML=signoff/ulc_top.bumps.toml $(OPENROAD) flow/ulc_top/bump_plan.tcl
 
+BUMP_REFERENCE ?= signoff/ulc_top.bumps.toml
+
 bump-check-ulc_top: build/ulc_top/3_pdn.odb flow/ulc_top/bump_plan.tcl
 	BUMP_DB=$< BUMP_TOML=build/ulc_top/bumps.toml $(OPENROAD) flow/ulc_top/bump_plan.tcl > build/ulc_top/bumps.log 2>&1 \
 	  || { tail -n 5 build/ulc_top/bumps.log; exit 1; }
-	@cmp -s build/ulc_top/bumps.toml signoff/ulc_top.bumps.toml \
-	  || { echo "signoff/ulc_top.bumps.toml does not match the grid; run make bump-plan-ulc_top"; exit 1; }
+	@cmp -s build/ulc_top/bumps.toml $(BUMP_REFERENCE) \
+	  || { echo "$(BUMP_REFERENCE) does not match the grid; run make bump-plan-ulc_top"; exit 1; }
 	@echo "bump plan matches the grid"
 
-.PHONY: bump-plan-ulc_top bump-check-ulc_top
+# A copy of the plan with the first feed point moved 0.1 nm east must not match.
+bump-check-damaged-ulc_top: build/ulc_top/3_pdn.odb
+	@mkdir -p build/ulc_top/targets
+	awk '/"M9"/ && !done { sub(/\["M9", [0-9.]+/, "&1"); done = 1 } { print }' signoff/ulc_top.bumps.toml \
+	  > build/ulc_top/targets/bumps_damaged.toml
+	! cmp -s build/ulc_top/targets/bumps_damaged.toml signoff/ulc_top.bumps.toml
+	! $(MAKE) --no-print-directory bump-check-ulc_top BUMP_REFERENCE=build/ulc_top/targets/bumps_damaged.toml
+	@echo "damaged bump plan fails as it must"
+
+.PHONY: bump-plan-ulc_top bump-check-ulc_top bump-check-damaged-ulc_top

@@ -10,3 +10,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003,2026-12-22,ulc_tile,6_2_global_route,-0.8,,12.0,0,,,worst path wgt_abort to the bank clock-gate enables
 003,2026-12-22,ulc_tile,6_final,28.0,0,8.8,0,0,3010,sign-off PASS with figures recorded
 004,2026-12-22,ulc_top,5_repair,21.0,0,-7.1,,,,first top placement with the routed tile's views; ideal clocks; hold not yet repaired
+005,2026-12-22,ulc_top,6_1_cts,,,-50.7,,,,stock tree settings; hold repair stopped at its limit of 7057 buffers (RSZ-0060)
+005,2026-12-22,ulc_top,6_1_cts,3.3,0,7.7,,,,leaves of 40 um and 20 sinks without dummy loads; chains in clock leaf order; 3856 hold buffers
+005,2026-12-22,ulc_top,6_2_global_route,43.0,0,12.0,0,,,1148 more hold buffers; no pin slew limit yet
+005,2026-12-22,ulc_top,6_3_detail_route,,,,,65,,stopped at pass 7; 63 violations between south-edge pins and M5 strap ends
