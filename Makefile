@@ -126,8 +126,12 @@ build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_
   flow/scripts/final.tcl flow/scripts/port_clocks.tcl
 	$$(call run,$(1),6_final,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/final.tcl)
 
-build/$(1)/6_final.gds: build/$(1)/6_final.def flow/scripts/gds.py
-	$$(call run,$(1),6_gds,$$(KLAYOUT) -zz -rd design_name=$(1) -rd def_file=build/$(1)/6_final.def -rd gds_file=$$@ -r flow/scripts/gds.py)
+# Hardened blocks come in from their own GDS. The SRAM has no layout in the
+# kit, so its cell is allowed to stay empty, as the kit's own flow does.
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/scripts/gds.py $$($(1)_MACRO_GDS)
+	$$(call run,$(1),6_gds,ADDITIONAL_LEFS="$$(ADDITIONAL_LEFS) $$($(1)_MACRO_LEFS)" GDS_FILES="$$(GDS_FILES) $$($(1)_MACRO_GDS)" \
+	  GDS_ALLOW_EMPTY="$$(or $$($(1)_GDS_ALLOW_EMPTY),^$$$$)" \
+	  $$(KLAYOUT) -zz -rd design_name=$(1) -rd def_file=build/$(1)/6_final.def -rd gds_file=$$@ -r flow/scripts/gds.py)
 
 # The layout picture of the README, routing and supply metal alone.
 runs/$(1)_layout.png: build/$(1)/6_final.gds flow/scripts/layout_image.py

@@ -23,6 +23,8 @@ ULC_SRAM = fakeram7_2048x39
 ulc_top_MACRO_LEFS = $(PLATFORM_DIR)/lef/$(ULC_SRAM).lef $(ULC_TILE_LEF)
 ulc_top_MACRO_LIBS_SS = $(PLATFORM_DIR)/lib/NLDM/$(ULC_SRAM).lib $(wildcard $(ULC_TILE_VIEWS)/ulc_tile_ss.lib)
 ulc_top_MACRO_LIBS_FF = $(PLATFORM_DIR)/lib/NLDM/$(ULC_SRAM).lib $(wildcard $(ULC_TILE_VIEWS)/ulc_tile_ff.lib)
+ulc_top_MACRO_GDS = build/ulc_tile/6_final.gds
+ulc_top_GDS_ALLOW_EMPTY = ^$(ULC_SRAM)$$
 ulc_top_MACRO_LIBS_TT = $(PLATFORM_DIR)/lib/NLDM/$(ULC_SRAM).lib $(wildcard $(ULC_TILE_VIEWS)/ulc_tile_tt.lib)
 
 # ROUTING LAYERS
