@@ -111,10 +111,10 @@ build/$(1)/5_repair.odb: build/$(1)/4_place.odb flow/scripts/repair.tcl
 	$$(call run,$(1),5_repair,$$($(1)_ENV) $$(OPENROAD) flow/scripts/repair.tcl)
 
 build/$(1)/6_1_cts.odb: build/$(1)/5_repair.odb build/$(1)/backend.vars flow/scripts/cts.tcl \
-  flow/scripts/scan_paths.tcl flow/scripts/port_clocks.tcl
+  flow/scripts/scan_paths.tcl flow/scripts/port_clocks.tcl flow/scripts/block_hold_derates.tcl
 	$$(call run,$(1),6_1_cts,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/cts.tcl)
 
-build/$(1)/6_2_global_route.odb: build/$(1)/6_1_cts.odb flow/scripts/global_route.tcl
+build/$(1)/6_2_global_route.odb: build/$(1)/6_1_cts.odb flow/scripts/global_route.tcl flow/scripts/block_hold_derates.tcl
 	$$(call run,$(1),6_2_global_route,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/global_route.tcl)
 
 build/$(1)/6_3_detail_route.odb: build/$(1)/6_2_global_route.odb flow/scripts/detail_route.tcl

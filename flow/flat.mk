@@ -44,7 +44,7 @@ flat-timing:
 FLAT_DEV = $(FLAT_BUILD)/dev
 
 flat-dev-netlist:
-	@test -f build/ulc_top/6_1_cts.odb || test -f build/ulc_top/5_repair.odb || \
+	@test -f build/ulc_top/6_2_global_route.odb || test -f build/ulc_top/6_1_cts.odb || test -f build/ulc_top/5_repair.odb || \
 	  { echo "FLAT FAIL no top database in build/ulc_top"; exit 1; }
 	@mkdir -p $(FLAT_DEV)
 	$(ulc_top_ENV) $(ulc_top_BACKEND_ENV) FLAT_DEV_DIR=$(FLAT_DEV) \

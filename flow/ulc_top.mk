@@ -43,10 +43,13 @@ ulc_top_PLACE_DENSITY = 0.55
 # the tree, which removes most shift hold misses, and hold repair may add
 # buffers up to 30% of the cells, for the gated groups in the spine. The
 # kit's 320 ps slew limit is set on every pin at global route, since the
-# tile's view has none on its inputs.
+# tile's view has none on its inputs. The tiles' view reads hold from their
+# longest paths, so the repairs give the tiles' arcs early derates of 0.86 on
+# delays and 1.3 on checks, fitted to flat timing of the first routed top
+# (flow/scripts/block_hold_derates.tcl).
 ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" \
   CTS_ARGS="-sink_clustering_max_diameter 40 -sink_clustering_size 20 -balance_levels -dont_use_dummy_load" \
-  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320
+  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320 BLOCK_HOLD_DERATE="u_tile_* 0.86 1.3"
 
 # SCAN
 ulc_top_SCAN_FIRST = 16

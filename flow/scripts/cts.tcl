@@ -34,6 +34,36 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_enable -repair_clock_nets {*}$cts_args
 detailed_placement
 
+# PORT BUFFER
+# The tree builder gives the registers and the clock gates roots of their
+# own, both on the clock port's net. Where CTS_PORT_BUFFER is set, one buffer
+# at the roots' centre takes that net's loads, so that the port's net ends on
+# one pin. In a parent's flat timing the parent's wire to the pin is then
+# common to every path of the block, and its derates cancel; with two roots
+# on that wire, the first routed top read the tile's own hold 9.5 ps worse
+# than the tile alone.
+if {[info exists ::env(CTS_PORT_BUFFER)] && $::env(CTS_PORT_BUFFER)} {
+  set port_net [[$block findBTerm clk] getNet]
+  set sum_x 0
+  set sum_y 0
+  set roots [$port_net getITerms]
+  foreach iterm $roots {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $roots]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$port_net getName] \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    -buffer_name clkbuf_port -net_name clk_port
+  detailed_placement
+  set port_loads [[[$block findBTerm clk] getNet] getITerms]
+  if {[llength $port_loads] != 1} {
+    error "the clock port still drives [llength $port_loads] pins"
+  }
+  puts "clock port buffer [[[lindex $port_loads 0] getInst] getName] takes $count roots"
+}
+
 foreach iterm $late_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
@@ -65,6 +95,7 @@ if {[info exists ::env(SCAN_REORDER)]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/scripts/scan_paths.tcl
+source flow/scripts/block_hold_derates.tcl
 
 # SETUP AND HOLD
 # Setup is repaired at the slow corner and hold at the fast one, with both

@@ -1,11 +1,13 @@
 source flow/scripts/corners.tcl
 
 # DATABASE
-# The newest top database is taken, the one after the clock tree where it
-# exists, else the repaired placement.
-set database $::env(LEVEL_BUILD)/6_1_cts.odb
-if {![file exists $database]} {
-  set database $::env(LEVEL_BUILD)/5_repair.odb
+# The newest top database is taken: after global route where it exists,
+# else after the clock tree, else the repaired placement.
+foreach stage {6_2_global_route 6_1_cts 5_repair} {
+  set database $::env(LEVEL_BUILD)/$stage.odb
+  if {[file exists $database]} {
+    break
+  }
 }
 if {![file exists $database]} {
   error "no top database in $::env(LEVEL_BUILD)"

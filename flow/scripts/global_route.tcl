@@ -3,6 +3,7 @@ read_db $::env(LEVEL_BUILD)/6_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/scripts/scan_paths.tcl
+source flow/scripts/block_hold_derates.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(FLOW_DONT_USE)

@@ -17,6 +17,11 @@ ulc_tile_MIN_CLOCK_LAYER = M4
 # PLACEMENT
 ulc_tile_PLACE_DENSITY = 0.65
 
+# CLOCK TREE
+# One buffer at the tree's roots takes the clock port's net, so that the top's
+# wire to the tile's clock pin is common to every path inside the tile.
+ulc_tile_BACKEND_EXTRA = CTS_PORT_BUFFER=1
+
 # SCAN
 ulc_tile_SCAN_FIRST = 0
 ulc_tile_SCAN_CHAINS = 4
