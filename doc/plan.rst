@@ -615,6 +615,30 @@ The arrivals that the top's run records give are those of the top's own
 registers and of the tiles' pins. Flat timing (section Sign-off) shows the
 balance against the tiles' registers.
 
+Flat timing of the first global-routed top, with placement parasitics for
+the top, read three hold misses that the top's own timing on the tile's view
+did not show (run 006):
+
+- Out of a tile, -6.6 ps at SS (``psum_data`` into the column tree), where
+  the top read +19.2 ps on the view. The view's clock-to-output arcs come
+  from the tile's longest paths, and the shortest path to the same pin
+  arrives about 26 ps earlier.
+- Into a tile, -4.3 ps at FF (``cmp_bank``), where the top read +14.2 ps.
+  The view's hold check at the pin is likewise about 18 ps looser than the
+  tile's shortest path with its derates.
+- Inside a tile, -0.7 ps at FF, against +8.8 ps for the tile alone. The
+  tile's clock port fed the roots of its register tree and of its
+  clock-gate tree directly, so the top's wire to the pin ended on two pins
+  and its delay was derated apart on the two branches.
+
+Two changes follow. The tile's clock port now drives one buffer at the
+roots' centre, so that the wire up to it is common to every path in the
+tile. The top's repairs give the tiles' arcs early derates of 0.86 on
+delays and 1.3 on checks (``BLOCK_HOLD_DERATE``), fitted on the measured
+paths, where the view's hold slack then came within 4 ps of flat timing.
+These derates are in the flow alone; sign-off reads the unchanged
+constraints, and flat timing checks the result.
+
 Tile port budgets
 =================
 
