@@ -12,11 +12,18 @@ gds_file = globals()["gds_file"]
 # TECHNOLOGY
 # The platform's .lyt names its LEF relative to the DEF's folder, and a DEF
 # read from anywhere else loses every via that the LEF defines, with a
-# warning alone. The LEF files are therefore given here by absolute path.
+# warning alone. The LEF files are therefore given here by absolute path. A
+# relative path would also count from the DEF's folder, and a block whose
+# LEF is not found comes in as a dummy macro without its size, so that a
+# mirrored instance lands one block width away from its place.
 technology = pya.Technology()
 technology.load(os.environ["KLAYOUT_TECH_FILE"])
 options = technology.load_layout_options
 lef_files = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ.get("ADDITIONAL_LEFS", "").split()
+lef_files = [os.path.abspath(path) for path in lef_files]
+for path in lef_files:
+    if not os.path.isfile(path):
+        sys.exit(f"ERROR LEF file {path} is missing")
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
