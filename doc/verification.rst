@@ -550,10 +550,41 @@ is missing.
        the committed ones
      - a copy of the plan with its first feed point moved 0.1 nm
 
+On the layouts of run 007 the scan shift simulation passed at both levels:
+the tile's four chains (663, 663, 663 and 662 flops, 3,315 shift cycles) in
+Icarus in 55 s, and the top's 20 chains (chains 0 to 15 of 2,651 flops
+through the tiles' netlists, 16 to 19 of 1,592, 1,592, 1,592 and 1,590,
+13,255 shift cycles) in Verilator, built in 488 s and run in 14 s. The
+copies with one chain broken failed on that chain alone (tile chain 2, top
+chain 18).
+
 The channel check first compared the gaps above and below the tiles in
 database units with 20 um, so it measured only the channels beside the
 tiles. The bad input with a channel opened above a tile showed it, and the
 check now measures both.
+
+Weaknesses of the own checks
+----------------------------
+
+These were found by reasoning about the checks, and none has a test that
+shows it:
+
+- The summed drop can't fail on its own: with the tile at most 0.5% and the
+  top at most 1.5%, the sum is at most 2%. It fails only with a level's own
+  limit, as its bad input does.
+- The SLVT share counts flavours by the cell name's suffix (``_L``, ``_SL``
+  and the rest). A cell renamed without its flavour would be miscounted; one
+  of no known flavour fails as uncountable.
+- The top's scan simulation runs in Verilator, which draws unknown bits at
+  random, so a flop that no flush reaches is not seen as unknown there. The
+  tile's runs in Icarus, which keeps unknowns.
+- The broken-chain input breaks one chain, the first scan input in file
+  order, so a fault that breaks two chains at once is not shown to fail.
+- The routing-layer target in ``make targets`` reads the flow's layer
+  setting and the pins, not the routed wires. The sign-off command's
+  routing limits (top signal layer M7, supply up to M9) read the layout.
+- The scan simulation shifts only. Capture through the functional logic is
+  not simulated, and there are no ATPG patterns.
 
 Edges that the interface now fixes
 ==================================
@@ -598,6 +629,8 @@ Not checked
   ALIGN_ERRORS. The bench expects no count, as the model does.
 - The markers run on the LANES = 3 build.
 - Scan, since ``scan_en`` is held low, and unknown values, since Verilator
-  simulates two states. The scan shift simulation and the four-state reset
-  simulation cover them (section Own checks).
+  simulates two states. The scan shift simulation checks shifting through
+  every chain of the final netlists, not capture, and the four-state reset
+  simulation checks the control outputs for 100 cycles after reset
+  (section Own checks).
 - R5, which is a placement case.

@@ -14,3 +14,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 005,2026-12-22,ulc_top,6_1_cts,3.3,0,7.7,,,,leaves of 40 um and 20 sinks without dummy loads; chains in clock leaf order; 3856 hold buffers
 005,2026-12-22,ulc_top,6_2_global_route,43.0,0,12.0,0,,,1148 more hold buffers; no pin slew limit yet
 005,2026-12-22,ulc_top,6_3_detail_route,,,,,65,,stopped at pass 7; 63 violations between south-edge pins and M5 strap ends
+006,2026-12-22,ulc_tile,6_final,28.0,0,8.8,0,0,3010,rebuilt on the flow of run 005; sign-off PASS with the figures of run 003
+006,2026-12-22,ulc_top,6_2_global_route,59.7,,11.9,0,,,development flat timing: hold -6.6 ps out of a tile at SS and -4.3 ps into a tile at FF
+006,2026-12-22,ulc_top,6_final,47.3,,-25.8,0,0,,flow's final report; no sign-off run; the flow changed for run 007
+007,2026-12-22,ulc_tile,6_final,26.2,0,7.0,0,0,3012,clock port buffer at the roots; sign-off PASS
+007,2026-12-22,ulc_top,6_2_global_route,10.8,,11.0,0,,,tiles' arcs derated early in the repairs; development flat timing meets hold
+007,2026-12-22,ulc_top,6_final,34.6,0,0.3,0,0,5329,sign-off OPEN: clocks (port skew and typical-corner clock slew) and electrical (five pins of slew) pending
