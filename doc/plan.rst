@@ -793,8 +793,9 @@ The RTL is frozen at commit 3d6c84f ("Rebalance the tile's lane
 pipeline"), the last commit that changed ``rtl/``. The whole sign-off runs
 of both levels on the routed layouts (run 007), flat timing, the review
 table and the tests call for no RTL change: the misses that remain lie in
-the top's clock tree and in the repairs after routing, and the hold misses
-that flat timing found across the tiles' edges were closed in the flow
+the top's clock tree, its repairs after routing and its power grid, and
+the hold misses that flat timing found across the tiles' edges were closed
+in the flow
 (section Clocking). Coverage of lines and branches runs in CI from the
 freeze on. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.

@@ -67,3 +67,55 @@ instance was flipped about its own origin. The script now makes every LEF
 path absolute and stops on a missing one; the streamed top then has every
 tile at its DEF place, and that run was stopped and started again on the
 new GDS.
+
+Sign-off
+--------
+
+``signoff run signoff/ulc_tile.toml -j 10 --record`` on the tile's layout
+and GDS as streamed by the new script: SIGNOFF PASS.
+
+``signoff run signoff/ulc_top.toml -j 8 --record``, whole, both modes, on the
+new GDS, was run twice. The first ran before the tile's own run had judged
+the newly streamed tile GDS, so ``levels`` failed and the tiles' power was
+not counted in the top's drop (27.6 mW in all, VSS drop 1.430%). The
+second followed the tile's run and ended SIGNOFF FAIL: ``ir`` failed, and
+``clocks`` and ``electrical`` failed under their pending rows; the row for
+``ir`` was written after this run. Every other check passed, ``levels``
+among them. The top's power with the tiles counted from their own run was
+175.7 mW, 154.1 mW of it in the tiles and the SRAM.
+
+==========================================  ===============================
+item                                        figure
+==========================================  ===============================
+setup at SS, on the tiles' views (ps)       +34.6
+hold at FF, on the tiles' views (ps)        +0.3
+slew at SS                                  five pins over 320 ps, worst
+                                            ``u_weight_bus.group_data[206]/D``
+                                            at 364.4 ps
+clock slew at TT                            27 of 6,366 clock pins over
+                                            60 ps, worst
+                                            ``u_weight_bus.group_data[254]/CLK``
+                                            at 157.1 ps
+skew at the port registers                  70.4 ps at SS and 51.4 ps at TT
+                                            (47.15 ps allowed); 193 of 355
+                                            over at SS
+static drop with the tiles' power           VDD passes, VSS 1.559% (1.5%
+                                            allowed) at ``input5683`` on the
+                                            south edge
+DRC on 238 of 1,188 windows                 0 violations
+==========================================  ===============================
+
+The five slew misses are long nets of the weight bus that the repairs at
+global route left just under the limit on estimated wires; a margin under
+the limit at global route is the next step. The clock slew misses sit on
+the clock net of the same weight-bus group registers, and the skew at the
+port registers comes from ingress registers clocked about 70 ps before the
+mean at SS; both need a change to the top's tree. The drop peaks in the
+first row at the south edge, under the pins. The spine's M5 straps there
+start 0.45 um up to clear the pins (run 005); whether that trim adds to the
+drop has not been checked.
+
+Flat timing
+-----------
+
+@@FLATREC@@
