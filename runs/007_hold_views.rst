@@ -118,4 +118,19 @@ drop has not been checked.
 Flat timing
 -----------
 
-@@FLATREC@@
+``make flat-timing`` on sign-off's layouts and SPEF of both levels, one
+corner a session:
+
+=====================================  ==========  ==========
+figure (ps)                            SS          FF
+=====================================  ==========  ==========
+setup, whole design                    +56.1       +261.8
+hold, whole design                     +0.3        +0.8
+hold inside a tile                     +27.9       +6.9
+hold out of a tile                     +7.2        +2.3
+setup into a tile                      +135.2      +263.0
+=====================================  ==========  ==========
+
+Hold into a tile and between tiles was not among the worst 5,000
+endpoints at either corner. The worst hold at SS is a top input,
+``cfg_data[4]`` to ``u_config.word_data[4]``.

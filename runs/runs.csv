@@ -19,4 +19,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 006,2026-12-22,ulc_top,6_final,47.3,,-25.8,0,0,,flow's final report; no sign-off run; the flow changed for run 007
 007,2026-12-22,ulc_tile,6_final,26.2,0,7.0,0,0,3012,clock port buffer at the roots; sign-off PASS
 007,2026-12-22,ulc_top,6_2_global_route,10.8,,11.0,0,,,tiles' arcs derated early in the repairs; development flat timing meets hold
-007,2026-12-22,ulc_top,6_final,34.6,0,0.3,0,0,5329,sign-off OPEN: clocks (port skew and typical-corner clock slew) and electrical (five pins of slew) pending
+007,2026-12-22,ulc_top,6_final,34.6,0,0.3,0,0,5329,sign-off FAIL on ir (VSS 1.559%); clocks (port skew and typical-corner clock slew) and electrical (five pins of slew) pending; flat timing passes

@@ -9,42 +9,65 @@ polarization each) under one top (`ulc_top`) that holds the index-table SRAM,
 the weight generator, the two column trees, ingress, egress and
 configuration. The specification is [doc/plan.rst](doc/plan.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the review table
-is [doc/design_review.rst](doc/design_review.rst) and the testbench is
-described in [doc/verification.rst](doc/verification.rst).
+is [doc/design_review.rst](doc/design_review.rst) and the testbench and own
+checks are described in [doc/verification.rst](doc/verification.rst).
 
-![Routed ulc_tile](runs/ulc_tile_layout.png)
+![Routed ulc_top](runs/ulc_top_layout.png)
 
-The routed tile of run 003 (`runs/003_tile_lanes.rst`). The top is placed
-but not yet routed; its placement is `runs/ulc_top_placed.png`.
+The picture is the top's GDS of run 007, routing and supply metal alone
+(`make picture-ulc_top`): the 16 tiles in four rows of four, mirrored in the
+two east columns, the spine between the two middle columns with the SRAM
+(no layout in the kit, so it is blank) at its north end, and the supply
+mesh over all.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +28.0 ps at SS, hold +8.8 ps at FF, extracted, both modes; top: setup +21.0 ps at SS after placement repair with ideal clocks (estimate), hold not yet repaired | 003, 004 |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +26.2 ps at SS, hold +7.0 ps at FF; top on the tile's views: setup +34.6 ps at SS, hold +0.3 ps at FF; both extracted, both modes | 007 |
+| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | passes: SS setup +56.1 ps and hold +0.3 ps (a top input, `cfg_data[4]`), FF hold +0.8 ps and setup +261.8 ps; hold inside a tile +6.9 ps and out of a tile +2.3 ps at FF | 007 |
 | throughput | 8 cycles a subcarrier (11 with 3 lanes) | 8.000 (11.000 with 3 lanes) | bench, workload run |
 | latency | 24 cycles at most (27 with 3 lanes) | 23 (26 with 3 lanes) | bench, every run with beam_ready high |
-| SLVT share | 25% of cells at most | 0% at both levels, LVT only | 003, 004 |
-| tile outline | near square, 58% at the start, M1 to M5 | 71.874 x 71.820 um, 58% at the floorplan, signals M2 to M5 | 003 |
-| top outline | near square, channels 10 um at most, M1 to M7, M8 and M9 power | 353.484 x 327.324 um, channels 8.0 um, signals M2 to M7, grid M1 to M9 | 004 |
-| pins | every interface on the south edge, frozen order | 377 pins in the order of `flow/ulc_top/pin_order.txt` | 004, `make targets` |
-| static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top | tile 0.18%; top not measured by sign-off yet | 003 |
-| size | about 26,000 cells a tile, 17,000 of the top's own | tile 18,295 synthesized cells (24,542 at the first synthesis, which chose 4 lanes), top 23,566 | 003, 004 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not run | 003 |
+| SLVT share | 25% of cells at most | 0% at both levels (0 of 20,417 and 0 of 32,839), LVT only | 007 |
+| tile outline | near square, 58% at the start, M1 to M5 | 71.874 x 71.820 um, 58% at the floorplan, signals M2 to M5 | 007 |
+| top outline | near square, channels 10 um at most, M1 to M7, M8 and M9 power | 353.484 x 327.324 um, channels 8.0 um, signals M2 to M7, grid M1 to M9, 79.3% utilization | 007 |
+| pins | every interface on the south edge, frozen order | 377 pins in the order of `flow/ulc_top/pin_order.txt` | 007, `make targets` |
+| static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top, fed at the bumps | tile 0.179%; top 1.559% on VSS with the tiles' power counted, over its 1.5%; 1.738% summed | 007 |
+| clock tree | skew at the port registers 5% of the period, clock slew 60 ps at TT | tile passes; top: port registers spread 70.4 ps at SS, 27 clock pins over 60 ps at TT (worst 157.1 ps) | 007 |
+| slew | the kit's 320 ps | tile passes; top: five pins over at SS, worst 364.4 ps | 007 |
+| size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells, top 22,433 of its own (23,549 synthesized), 32,839 placed, 299,329 over both levels | 007 |
+| power | on the workload run's activity | tile 9.26 mW a copy; top 175.7 mW in all as the sign-off command counts it, 154.1 mW of it in the 16 tiles and the SRAM | 007 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 99.78% and 99.69% | 007 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, `ir` failed and `clocks` and `electrical` pending; `ir` has a pending row since | 007 |
 
 Runs are the records in `runs/` (`runs/runs.csv` is the table). The top's
-timing rests on the tile's abstract and Liberty views and on ideal clocks, so
-it is an estimate until the top's clock tree is built and flat timing runs.
-The SRAM has a typical view only, derated by 10%, so paths through it are
-estimates too.
+sign-off timing rests on the tile's Liberty views, which give each arc from
+the tile's longest paths, and on the SRAM's typical-only view, derated by
+10%, so paths through either are estimates there; flat timing reads the
+tiles as netlists.
 
 ## State
 
-- `ulc_tile` is built by make from RTL to GDS (`make all`) and its whole
-  sign-off run passes (run 003). RTL freeze has not been declared.
-- `ulc_top` is synthesized, floorplanned, gridded, placed and repaired at SS
-  and FF. Its clock tree, routing, GDS and sign-off run are open, so the
-  design as a whole is not signed off.
+- `ulc_tile` is built by make from RTL to GDS and its hand-off views, and
+  its whole sign-off run passes (run 007, SIGNOFF PASS).
+- `ulc_top` is built by make from RTL to GDS and its hand-off views on the
+  tile's views (run 007). Its whole sign-off run ends SIGNOFF FAIL: every
+  check passes but `ir` (1.559% on VSS against 1.5%, once the tiles' power
+  counts), `electrical` (five pins over the slew limit at SS) and `clocks`
+  (skew at the port registers at SS and TT, and 27 clock pins over the
+  typical-corner slew limit). All three stand in `signoff/pending` with
+  their figures (the `ir` row was written after that run), so the design as
+  a whole is not signed off.
+- Flat timing of both levels together (`make flat-timing`, sign-off's
+  layouts and SPEF of both levels) passes at SS and FF (run 007), after the
+  flow changes that run 006 called for: the tile's clock port buffer and
+  the tiles' early derates in the top's repairs (specification, section
+  Clocking).
+- RTL freeze is declared at commit 3d6c84f ("Rebalance the tile's lane
+  pipeline"), the last commit that changed `rtl/`. No report of runs 006 and
+  007, no review finding and no failing test calls for an RTL change: every
+  miss above lies in the top's clock tree, its repairs or its power grid
+  (specification, section RTL freeze). Coverage runs in CI from the freeze on.
 - The project's own checks that stand beside the sign-off command are listed
   below with their state.
 
@@ -54,40 +77,51 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs, for both levels, `signoff run --only lock,design,bench,mutants`; the
-bench built with three lanes; the model's self-test; the tile's flow through
-global placement with its constraint, placement and supply checks;
-`signoff run --early` on both levels; and the floorplan and scan target check
-with its failing run on a damaged layout. Other targets:
+It runs, for both levels, `signoff run --only lock,design,bench,mutants,coverage`;
+the bench built with three lanes; the model's self-test; the tile's flow
+through global placement with its constraint, placement and supply checks;
+`signoff run --early` on both levels; and the floorplan and scan target
+check with its failing runs on damaged layouts. Other targets:
 
 | target | result |
 |---|---|
+| `make signoff` | both levels from RTL to GDS and hand-off views, their whole sign-off runs, and every own check |
 | `make all` | the tile from RTL to GDS and its hand-off views |
+| `make handoff-ulc_top` | the top from RTL to GDS and its hand-off views, on the tile's views |
 | `make sim-all`, `make sim-lanes3` | the testbench at four and three lanes |
-| `make place-ulc_top`, `make repair-ulc_top` | the top through placement and repair |
 | `make report-psum-ulc_top` | the partial-sum paths from the outer tiles |
-| `make targets` | the floorplan and scan target check |
+| `make own-targets` | every target script and its failing run on a bad input |
+| `make flat-timing`, `make flat-timing-bad` | flat timing of both levels at SS and FF, and its failing runs |
 | `make checks` | the four-state and scan shift simulations, each with its failing run |
+| `make bump-plan-ulc_top` | the sign-off feed points written from the top's grid |
 | `make cases` | the test vectors in `tests/cases/`, from the model |
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command,
 whose verdict alone signs a level off), Yosys with read_slang, OpenROAD and
-OpenSTA, Verilator, KLayout, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. `bc` comes from Debian. `.ci/run`
-installs the Debian packages and calls `make ci`.
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `bc` comes from
+Debian. `.ci/run` installs the Debian packages and calls `make ci`.
 
 ## Own checks
 
+Each check fails when an input is missing, and each has a run on a bad
+input that must fail. States are those of run 007.
+
 | check | where | state |
 |---|---|---|
-| floorplan and scan targets (outline, pin edge and order, layers, tile orientation, channels, SRAM place, keep-outs, scan flops, enables, chains, start utilization) | `flow/scripts/check_targets.tcl`, `make targets` | passes on both levels; fails on the damaged copies |
-| clock arrival at the port registers | `flow/scripts/port_clocks.tcl` | run in the tile's flow |
-| scan shift simulation through every chain of the final netlist (flush and patterns, QN inversion counted) | `tests/scan/`, `make scan-ulc_tile` | passes on the tile (4 chains, 2,651 flops); fails on a netlist with one chain broken; the top's netlist is not routed yet |
-| four-state simulation after reset (Icarus, RTL) | `tests/fourstate/`, `make fourstate` | passes; fails with the reset left out |
-| flat timing across the hierarchy | none yet | open |
-| SLVT share, channels, start utilization and summed IR drop | SLVT share counted in the tile's final stage; channels and utilization in `check_targets.tcl`; summed drop not yet | partly open |
+| floorplan and scan targets (outline, pin edge and order, pin and routing layers, tile orientation, channels, SRAM place, keep-outs, scan flops, enables, chains, start utilization) | `flow/scripts/check_targets.tcl`, `make targets` | passes on both levels; the damaged copies fail |
+| SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,417 tile cells and 0 of 32,839 top cells SLVT; the damaged netlists fail |
+| summed static drop | `tests/targets/check_ir_sum.py`, `make ir-sum` | fails: the top's 1.559% is over its 1.5% (pending row `ir_drop_ulc_top`); tile 0.179% and 1.738% summed pass; doctored tile reports fail as they must |
+| flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | passes at SS and FF, with the margins in the targets table; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
+| four-state simulation after reset (Icarus, RTL) | `tests/fourstate/`, `make fourstate` | passes (100 cycles, no unknown control output); fails with the reset left out |
+| scan shift simulation through every chain of the final netlists | `tests/scan/`, `make scan-ulc_tile scan-ulc_top` | tile: 4 chains of 663, 663, 663 and 662 flops pass in Icarus; top: 20 chains pass in Verilator (chains 0 to 15 of 2,651 flops through the tiles, 16 to 19 of 1,592, 1,592, 1,592 and 1,590); a netlist with one chain broken fails on that chain at both levels |
+| bump plan against the built grid | `flow/ulc_top/bump_plan.tcl`, `make bump-check-ulc_top` | matches; a plan with one point moved fails |
+| clock arrival at the port registers, utilization | `flow/scripts/port_clocks.tcl` | run in every flow stage from the tree on |
+
+Weaknesses of these checks are listed in the verification document,
+section Weaknesses of the own checks.
 
 ## Repository
 
@@ -95,8 +129,9 @@ installs the Debian packages and calls `make ci`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact Python model, generated vectors |
+| `tests/` | four-state and scan shift simulations, target scripts |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | Yosys and OpenROAD scripts by stage, level settings, pin order |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations |
+| `flow/` | Yosys and OpenROAD scripts by stage, level settings, pin order, bump plan |
+| `designs/`, `signoff/` | design descriptions, sign-off configurations and open items |
 | `doc/` | specification, interface, review table, verification |
-| `runs/` | run table, run records, layout picture, recorded figures |
+| `runs/` | run table, run records, layout pictures, recorded figures |
