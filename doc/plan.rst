@@ -635,7 +635,7 @@ Two changes follow. The tile's clock port now drives one buffer at the
 roots' centre, so that the wire up to it is common to every path in the
 tile. The top's repairs give the tiles' arcs early derates of 0.86 on
 delays and 1.3 on checks (``BLOCK_HOLD_DERATE``), fitted on the measured
-paths, where the view's hold slack then came within 4 ps of flat timing.
+paths, where the view's hold slack then came within 5 ps of flat timing.
 These derates are in the flow alone; sign-off reads the unchanged
 constraints, and flat timing checks the result.
 

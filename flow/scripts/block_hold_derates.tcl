@@ -7,7 +7,7 @@
 # higher at FF. Where BLOCK_HOLD_DERATE is set (instance pattern, early cell
 # delay derate, early check derate), the blocks' arcs get those early
 # derates before the flow's timing repair, which brought the view's hold
-# slack on the measured paths to within 4 ps of flat timing. The flow alone
+# slack on the measured paths to within 5 ps of flat timing. The flow alone
 # reads them: the sign-off constraints are unchanged, and flat timing is the
 # check on the result.
 if {[info exists ::env(BLOCK_HOLD_DERATE)] && $::env(BLOCK_HOLD_DERATE) ne ""} {
