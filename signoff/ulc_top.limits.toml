@@ -60,3 +60,7 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 115750
