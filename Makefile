@@ -110,11 +110,14 @@ build/$(1)/4_place.odb: build/$(1)/3_pdn.odb flow/scripts/place.tcl flow/scripts
 build/$(1)/5_repair.odb: build/$(1)/4_place.odb flow/scripts/repair.tcl
 	$$(call run,$(1),5_repair,$$($(1)_ENV) $$(OPENROAD) flow/scripts/repair.tcl)
 
-build/$(1)/6_1_cts.odb: build/$(1)/5_repair.odb build/$(1)/backend.vars flow/scripts/cts.tcl \
-  flow/scripts/scan_paths.tcl flow/scripts/port_clocks.tcl flow/scripts/block_hold_derates.tcl
-	$$(call run,$(1),6_1_cts,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/cts.tcl)
+build/$(1)/6_1_cts.odb: build/$(1)/5_repair.odb build/$(1)/backend.vars flow/scripts/cts.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/scan_paths.tcl flow/scripts/port_clocks.tcl flow/scripts/clock_arrival.tcl flow/scripts/block_hold_derates.tcl \
+  $$(wildcard flow/$(1)/clock_tree.tcl)
+	$$(call run,$(1),6_1_tree,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/cts.tcl)
+	$$(call run,$(1),6_1_cts,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/cts_repair.tcl)
 
-build/$(1)/6_2_global_route.odb: build/$(1)/6_1_cts.odb flow/scripts/global_route.tcl flow/scripts/block_hold_derates.tcl
+build/$(1)/6_2_global_route.odb: build/$(1)/6_1_cts.odb flow/scripts/global_route.tcl flow/scripts/block_hold_derates.tcl \
+  flow/scripts/port_clocks.tcl flow/scripts/clock_arrival.tcl
 	$$(call run,$(1),6_2_global_route,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/global_route.tcl)
 
 build/$(1)/6_3_detail_route.odb: build/$(1)/6_2_global_route.odb flow/scripts/detail_route.tcl
@@ -123,7 +126,7 @@ build/$(1)/6_3_detail_route.odb: build/$(1)/6_2_global_route.odb flow/scripts/de
 # The database and DEF are written before extraction, which drops the
 # router's patches. The netlist and SPEF come from the same session.
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_3_detail_route.odb \
-  flow/scripts/final.tcl flow/scripts/port_clocks.tcl
+  flow/scripts/final.tcl flow/scripts/port_clocks.tcl flow/scripts/clock_arrival.tcl
 	$$(call run,$(1),6_final,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/final.tcl)
 
 # Hardened blocks come in from their own GDS. The SRAM has no layout in the
@@ -142,7 +145,7 @@ runs/$(1)_layout.png: build/$(1)/6_final.gds flow/scripts/layout_image.py
 # skipped, since its cells may still overhang the core. A hand-off or a
 # sign-off run always takes the final database, even where an earlier one is
 # all that exists yet.
-$(1)_HANDOFF_GOAL = $$(filter all handoff-$(1) signoff signoff-%,$$(or $$(MAKECMDGOALS),all))
+$(1)_HANDOFF_GOAL = $$(filter all handoff handoff-$(1) signoff signoff-%,$$(or $$(MAKECMDGOALS),all))
 $(1)_VIEW_DB ?= $$(if $$($(1)_HANDOFF_GOAL),build/$(1)/6_final.odb,$$(or $$(lastword $$(wildcard $$(addprefix build/$(1)/,$$(VIEW_STAGES)))),build/$(1)/5_repair.odb))
 
 build/$(1)/views/$(1).sdc: constraints/$(1)_func.sdc
@@ -243,3 +246,4 @@ signoff:
 -include tests/checks.mk
 -include flow/flat.mk
 -include flow/own_checks.mk
+-include flow/handoff.mk

@@ -37,19 +37,23 @@ ulc_top_MIN_CLOCK_LAYER = M4
 ulc_top_PLACE_DENSITY = 0.55
 
 # CLOCK TREE
-# The SRAM is hung on the register tree once the tree stands. Leaves are kept
-# small and dummy loads are left out, since both spread the arrivals of the
-# spine's registers. The top's own chains are put in clock leaf order after
-# the tree, which removes most shift hold misses, and hold repair may add
-# buffers up to 30% of the cells, for the gated groups in the spine. The
-# kit's 320 ps slew limit is set on every pin at global route, since the
-# tile's view has none on its inputs. The tiles' view reads hold from their
-# longest paths, so the repairs give the tiles' arcs early derates of 0.86 on
-# delays and 1.3 on checks, fitted to flat timing of the first routed top
-# (flow/scripts/block_hold_derates.tcl).
-ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" \
+# The top's tree is its own (flow/ulc_top/clock_tree.tcl): a root at the pin,
+# an H of buffers to the tiles' pins, and the builder's tree for the
+# registers and gates, delayed to meet the tiles' registers. The SRAM is hung
+# on the register tree once the tree stands. Leaves are kept small and dummy
+# loads are left out, since both spread the arrivals of the spine's
+# registers. The top's own chains are put in clock leaf order after the
+# tree, which removes most shift hold misses. Hold repair may add buffers up
+# to 30% of the cells. The kit's 320 ps slew limit is set on every pin at
+# global route, since the tile's view has none on its inputs, and the repairs
+# there aim 30% under it, since extraction read long nets' wire capacitance
+# 25 to 35% above the global route's estimate on the first routed top. The
+# tiles' view reads hold from their longest paths, so the repairs give the
+# tiles' arcs early derates of 0.86 on delays and 1.3 on checks, fitted to
+# flat timing of the first routed top (flow/scripts/block_hold_derates.tcl).
+ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" CLOCK_TREE_TCL=flow/ulc_top/clock_tree.tcl \
   CTS_ARGS="-sink_clustering_max_diameter 40 -sink_clustering_size 20 -balance_levels -dont_use_dummy_load" \
-  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320 BLOCK_HOLD_DERATE="u_tile_* 0.86 1.3"
+  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320 SLEW_MARGIN=30 BLOCK_HOLD_DERATE="u_tile_* 0.86 1.3"
 
 # SCAN
 ulc_top_SCAN_FIRST = 16

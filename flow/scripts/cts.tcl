@@ -28,10 +28,15 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# A level with a tree of its own design gives its script in CLOCK_TREE_TCL.
 repair_clock_inverters
-set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets {*}$cts_args
+if {[info exists ::env(CLOCK_TREE_TCL)]} {
+  source $::env(CLOCK_TREE_TCL)
+} else {
+  set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+  clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_enable -repair_clock_nets {*}$cts_args
+}
 detailed_placement
 
 # PORT BUFFER
@@ -89,40 +94,4 @@ if {[info exists ::env(SCAN_REORDER)]} {
   source flow/scripts/scan_reorder.tcl
 }
 
-# CONSTRAINTS ON THE TREE
-# The SDC is read again once the tree stands, so the port budgets count from
-# the register nearest the mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source flow/scripts/scan_paths.tcl
-source flow/scripts/block_hold_derates.tcl
-
-# SETUP AND HOLD
-# Setup is repaired at the slow corner and hold at the fast one, with both
-# loaded.
-estimate_parasitics -placement
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-set hold_buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $hold_buffers -verbose
-detailed_placement
-optimize_mirroring
-check_placement -verbose -report_file_name $::env(LEVEL_BUILD)/6_1_cts.placement.rpt
-
-# REPORTS
-set report $::env(LEVEL_BUILD)/6_1_cts
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
-report_cell_usage -file $report.cells.rpt
-source flow/scripts/port_clocks.tcl
-report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report.setup.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report.hold.rpt
-check_setup -verbose > $report.check_setup.rpt
-
-write_db $::env(LEVEL_BUILD)/6_1_cts.odb
+write_db $::env(LEVEL_BUILD)/6_1_tree.odb

@@ -24,9 +24,12 @@ if {[info exists ::env(PIN_MAX_TRANSITION)]} {
 
 # REPAIR ON ROUTED WIRES
 # Each repair moves a few cells, and only the nets that the legalizer
-# touched are routed again.
+# touched are routed again. Extraction reads long nets' wire capacitance 25
+# to 35% above the global route's estimate, so where SLEW_MARGIN is set the
+# electrical repairs aim that many percent under the limits.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -slew_margin $slew_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_design.rpt
@@ -43,7 +46,7 @@ global_route -end_incremental -congestion_report_file $report.congestion_timing.
 # electrical repair runs once more, and hold after it.
 if {[info exists ::env(PIN_MAX_TRANSITION)]} {
   estimate_parasitics -global_routing
-  repair_design -verbose
+  repair_design -slew_margin $slew_margin -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $hold_buffers -verbose
   global_route -start_incremental
   detailed_placement
