@@ -182,17 +182,40 @@ while 1 {
   detailed_placement
 }
 
-# LONG LEAVES
-# In the side channels a leaf buffer often can't stand among its sinks and
-# is legalized tens of microns away, which leaves up to 140 ps of clock slew
-# at SS. Such a leaf gets a second buffer at the centre of its farther half.
+# LONG NETS
+# Where the builder's buffer could not stand among its sinks, as in the side
+# channels and across the tiles, its net runs tens of microns and leaves up
+# to 140 ps of clock slew at SS, or 90 ps of wire delay at FF into the next
+# level. Such a net gets a second buffer for its farther half of sinks,
+# midway between its driver and their centre. The root, the delay chain and
+# the tile tree are left as balanced.
 set leaf_slew 50.0
+proc tree_buffer_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+      lappend pins [$inst getName]/A
+    }
+  }
+  return [get_pins $pins]
+}
+
 for {set round 0} {$round < 2} {incr round} {
   update_arrivals
   set slow_nets [dict create]
-  foreach pin [concat $registers [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "is_clock"]] {
-    if {[get_property $pin slew_max_rise] > $leaf_slew} {
-      set net [get_nets -of_objects $pin]
+  set tree_sinks [concat $registers [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "is_clock"] \
+    [tree_buffer_inputs]]
+  foreach pin $tree_sinks {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[regexp {^clk_(root|delay|tiles|u_tile)} [get_full_name $net]]} {
+      continue
+    }
+    if {[get_property $pin slew_max_rise] > $leaf_slew && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
       dict set slow_nets [get_full_name $net] $net
     }
   }
@@ -213,11 +236,12 @@ for {set round 0} {$round < 2} {incr round} {
       set sum_y [expr {$sum_y + [lindex $sink 2]}]
       lappend far_pins [lindex $sink 3]
     }
+    set split_x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+    set split_y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
     insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $far_pins \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
-      -buffer_name clkbuf_split -net_name clk_split
+      -location [list [ord::dbu_to_microns $split_x] [ord::dbu_to_microns $split_y]] -buffer_name clkbuf_split -net_name clk_split
   }
-  puts "leaves over $leaf_slew ps of slew at SS, round $round: [dict size $slow_nets]"
+  puts "clock nets over $leaf_slew ps of slew at SS, round $round: [dict size $slow_nets]"
   detailed_placement
 }
 
