@@ -1,0 +1,657 @@
+=============================
+Jalori-ULC integration notes
+=============================
+
+``ulc_top`` is a hard block of 353.484 by 327.324 um on ASAP7, with every
+signal pin on its south edge, one clock pin, its supply fed from
+micro-bumps above it, and 20 scan chains. The chip places two of them, one
+for each carrier, each with its own front end abutting its south edge. The
+block holds 16 hardened ``ulc_tile`` copies and one ``fakeram7_2048x39``
+index SRAM, whose kit views are typical only and whose layout is empty.
+
+The block is not signed off. The whole sign-off run of the top in run 007
+ended SIGNOFF FAIL, with three classes open in ``signoff/pending``: ``ir``
+(VSS drop over the top's share), ``clocks`` (skew at the port registers and
+clock slew at TT) and ``electrical`` (five pins over the slew limit at SS).
+The tile passed its own run. Every figure below is from run 007 unless
+another run is named, and the closure work on the top's clock tree, repairs
+and grid will change the figures of this document. Timing figures of the top
+rest on the tile's Liberty view and on the SRAM's typical-only view, and
+power and drop figures on the SRAM's power estimate, so all of them are
+estimates.
+
+Deliverables
+============
+
+``make handoff`` writes one folder a level, ``build/handoff/ulc_top`` and
+``build/handoff/ulc_tile``, and fails when a file is missing or empty. Each
+folder has a ``manifest.sha256`` of its files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the level's layout with every block streamed in, and the SRAM cell
+       empty, as the kit gives it
+   * - ``LEVEL.lef``
+     - abstract, pins and obstructions
+   * - ``LEVEL_ss.lib``, ``_tt``, ``_ff``
+     - timing views from the routed database with its extracted parasitics,
+       written from the func constraints without their driving cell
+   * - ``LEVEL.v``
+     - final netlist with the stitched scan chains
+   * - ``LEVEL_ss.spef``, ``_tt``, ``_ff``
+     - parasitics of the routed database at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as sign-off reads them
+
+The kit has one OpenRCX rule file with a single model, so the three SPEF
+files carry the same values and the corners differ only in their cell
+libraries. They equal sign-off's own extraction of run 007 at both levels.
+
+The netlist of ``ulc_top`` instantiates ``ulc_tile`` 16 times and the SRAM
+once, without their contents. Timing the top flat needs the tile's netlist
+and its SPEF read once for each instance (``u_tile_p{pol}_c{col}``). At the
+chip, the top's Liberty view is enough, since its arcs include the paths
+through the tiles as their views give them.
+
+The SDC files read ``/opt/signoff/sdc.tcl`` from the sign-off installation
+for ``at_mean_arrival``, which sets each port budget against the register
+clock pin nearest the mean clock arrival (``-clock clk`` and a
+``-reference_pin``). An integrator who times the block alone needs that
+file at that path, or must replace the call by ``-clock clk`` and add the
+mean insertion delay of section Clock to every delay value, the minimum
+included. The chip's own constraints do not need it.
+
+Outline and placement
+=====================
+
+.. list-table:: Outline and pins (LEF of run 007)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - outline
+     - 353.484 by 327.324 um (115,704 um2), origin at the south-west corner
+   * - obstruction in the abstract
+     - M1 to M9 from (0, 0) to (353.484, 326.993) um
+   * - signal pins
+     - 377, all on the south edge on M5, 0.024 by 0.2 um from y = 0
+   * - pin pitch
+     - 0.096 um, every second M5 track (tracks at 0.012 + 0.048 n um)
+   * - pin span
+     - centres from x = 158.700 to 194.796 um, under the spine
+   * - supply pins
+     - VDD and VSS M9 straps, 1.6 um wide, from y = 0.261 to 326.979 um
+   * - routing inside
+     - signals on M2 to M7, supply alone on M8 and M9
+
+The pin order is frozen with the outline. From west to east, with the bits
+of a bus from bit 0 in the west:
+
+.. list-table:: South-edge pin groups (LEF of run 007)
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - group
+     - pins
+     - first (x um)
+     - last (x um)
+   * - answer stream, ``rsp_valid``, ``rsp_ready``, ``rsp_last``, ``rsp_data``
+     - 35
+     - ``rsp_valid`` 158.700
+     - ``rsp_data[31]`` 161.964
+   * - configuration stream, ``cfg_valid``, ``cfg_ready``, ``cfg_last``,
+       ``cfg_data``
+     - 35
+     - ``cfg_valid`` 162.060
+     - ``cfg_data[31]`` 165.324
+   * - ``ant_data[95:0]`` (polarization 0)
+     - 96
+     - ``ant_data[0]`` 165.420
+     - ``ant_data[95]`` 174.540
+   * - ``ant_valid``, ``ant_ready``, ``ant_sym``, ``ant_prb``
+     - 4
+     - ``ant_valid`` 174.636
+     - ``ant_prb`` 174.924
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - 3
+     - ``clk`` 175.020
+     - ``scan_en`` 175.212
+   * - ``ant_data[191:96]`` (polarization 1)
+     - 96
+     - ``ant_data[96]`` 175.308
+     - ``ant_data[191]`` 184.428
+   * - beam stream, ``beam_valid``, ``beam_ready``, ``beam_sym``,
+       ``beam_prb``, ``beam_data``
+     - 68
+     - ``beam_valid`` 184.524
+     - ``beam_data[63]`` 190.956
+   * - ``scan_in[19:0]``
+     - 20
+     - ``scan_in[0]`` 191.052
+     - ``scan_in[19]`` 192.876
+   * - ``scan_out[19:0]``
+     - 20
+     - ``scan_out[0]`` 192.972
+     - ``scan_out[19]`` 194.796
+
+Orientation:
+
+- R0 is the orientation of sign-off.
+- MY keeps the bump checkerboard, since its nine columns map VDD sites onto
+  VDD sites, and the mirrored drop is the same. It reverses the pin order,
+  so the front end's pins must be mirrored with it.
+- MX and R180 put the pins on the north edge. Because the array has eight
+  rows, they also exchange the VDD and VSS sites, so the chip's bump map
+  must follow.
+- R90 and R270 turn the cell rows and are not allowed.
+
+Placement rules:
+
+- The block origin must put the pins on the chip's M5 tracks, and the
+  block's bump sites (section Power) on the chip's bumps.
+- With one bump checkerboard over the chip, two instances in the same
+  orientation must have origins that differ by an even number of 40 um
+  pitches in x and y together, or VDD and VSS swap over the second one.
+  Origins 400 um apart in x leave a gap of 46.5 um. At 360 um (6.5 um gap)
+  the rails swap.
+- Nothing of the chip may be placed or routed inside the outline. The
+  abstract leaves a strip of 0.331 um at the north edge unobstructed, which
+  must be blocked too.
+- The supply mesh reaches the west and east edges (M1, M2, M6 and M8 ends)
+  and the outer tiles abut them, so a neighbour's metal must keep the
+  layer's spacing from the outline. We did not derive a halo, and the edges
+  against a neighbour were not checked (section Not run).
+- The south edge is for the front end's abutting wires. Inside the block
+  a margin of 8.016 um lies between the pins and the first tile row.
+
+Power
+=====
+
+The block's supply enters only from micro-bumps above it, on its M9
+straps, and sign-off feeds it there alone. The mesh, as built in run 007:
+
+.. list-table:: Supply mesh of the top (database of run 007)
+   :header-rows: 1
+   :widths: 12 16 16 22 34
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch, each rail (um)
+     - job
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - supply pins, under the bumps
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - mesh
+   * - M7
+     - vertical
+     - 0.544
+     - 7.2
+     - spreading between M6 and M8
+   * - M6
+     - horizontal
+     - 0.288
+     - 3.6
+     - crossing the tiles' M5 straps
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - spine and channels, crossing the SRAM's M4 pins
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails of the top's own cells
+
+The M9 straps of the two rails alternate, 2.7 um apart. The block's GDS has
+no bump pads and no Pad-layer vias, which the chip adds.
+
+.. list-table:: Bump plan (``signoff/ulc_top.bumps.toml``)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - array
+     - 9 columns by 8 rows, centres from (16.742, 23.662) um in block
+       coordinates, centred on the outline
+   * - pitch
+     - 40 um, VDD and VSS alternating in a checkerboard with VDD at the
+       south-west bump, so each rail's nearest bumps are 56.6 um apart
+   * - bumps
+     - 36 on VDD and 36 on VSS, 16 um square pads
+   * - feed points
+     - each rail's M9 straps under its pads, 3 a bump, 108 a rail
+
+Power on the workload run (the full-rate bench run at 943 ps), at TT and
+0.7 V, as sign-off counts it in run 007 (estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - power (mW)
+     - current, each rail (mA)
+   * - 16 tiles, 9.258 mW each from the tile's own run
+     - 148.1
+     - 211.6
+   * - SRAM, 2.98 mW from its Liberty and the 3 mW estimate added
+     - 6.0
+     - 8.5
+   * - top's own cells (4.1 mW of it in the clock)
+     - 21.6
+     - 30.8
+   * - whole block
+     - 175.7
+     - 251.0
+
+VDD and VSS carry the same 251 mA, about 7 mA a bump on average. Sign-off
+adds the 3 mW estimate to what the SRAM's Liberty states, so the SRAM
+counts about 6 mW.
+
+The static drop may take 2% of the supply on each rail, shared as 1.5% from
+the bumps to the tiles' M5 pins and 0.5% inside a tile (10.5 mV and 3.5 mV
+at 0.7 V). Sign-off computes it with ideal supplies at the feed points, so
+any drop in the bumps, the package and the chip's grid above them comes on
+top of these figures.
+
+.. list-table:: Static drop at TT on the workload (run 007, estimate)
+   :header-rows: 1
+   :widths: 16 10 22 22 30
+
+   * - level
+     - rail
+     - share
+     - drop
+     - worst place
+   * - top
+     - VDD
+     - 1.5% (10.5 mV)
+     - 0.905% (6.33 mV)
+     - in ``u_tile_p1_c7`` at (317.76, 283.398) um
+   * - top
+     - VSS
+     - 1.5% (10.5 mV)
+     - 1.559% (10.9 mV), over
+     - ``input5683`` at (179.307, 0.27) um, under the pins
+   * - tile
+     - VDD
+     - 0.5% (3.5 mV)
+     - 0.179% (1.25 mV)
+     - tile output buffer at its east edge
+   * - tile
+     - VSS
+     - 0.5% (3.5 mV)
+     - 0.134% (0.94 mV)
+     - clock leaf buffer at its east edge
+
+The worst figures of the two levels add to 1.738%, within 2%, but the top
+misses its own share on VSS, which is the open ``ir`` item.
+
+Clock
+=====
+
+There is one clock pin, ``clk``, at x = 175.020 um on the south edge. It
+carries the compute clock at 943 ps in mode func and the shift clock at
+10 ns in mode shift, with ``scan_en`` high. The pin feeds the top's tree,
+whose sinks are the top's registers, the 16 tiles' ``clk`` pins and the
+SRAM's clock pin. There is no clock divider, gate or second clock at the
+boundary.
+
+The top's tree is being rebuilt to close the port skew and clock slew
+items, so every figure in this table will change. It is the only place in
+these notes that holds them.
+
+.. list-table:: Clock figures of run 007, arrivals in ps after the edge at the ``clk`` pin
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the top's registers
+     - 582.1
+     - 431.6
+     - 347.3
+   * - earliest and latest top register
+     - 511.6, 635.7
+     - 380.2, 480.8
+     - 306.4, 393.2
+   * - skew over the top's registers
+     - 124.1
+     - 100.6
+     - 86.8
+   * - port register furthest from the mean (limit 47.15)
+     - 70.4
+     - 51.4
+     - 40.9
+   * - tiles' registers, earliest and latest (flat timing)
+     - 490.5, 615.5
+     - not run
+     - 299.7, 380.4
+   * - SRAM clock pin (flow's final report)
+     - 690.4
+     - not reported
+     - not reported
+   * - clock tree path in the Liberty view, min and max (rise)
+     - 246.7, 593.4
+     - 195.6, 457.7
+     - 165.2, 380.7
+   * - ``clk`` pin capacitance in the Liberty view (fF)
+     - 19.13
+     - 19.32
+     - 19.59
+   * - worst clock pin slew (limit 60 at TT)
+     - not judged
+     - 157.1, 27 of 6,366 pins over
+     - not judged
+
+The same arrivals hold in mode shift, since the tree is the same.
+
+Every port budget counts from the mean arrival of the first row. The front
+end's and the parser's registers on the block's ports must therefore be
+clocked at that delay after the block's ``clk`` pin, so the chip's tree
+must balance the ``clk`` pin that much earlier than those registers. A
+neighbour register clocked later than the mean by some delay takes that
+delay from the setup budget of the block's inputs it drives, and needs as
+much extra hold on the block's outputs it captures. Chip-level timing with
+the block's Liberty view needs no such setting, because the view's arcs
+count from the ``clk`` pin and its clock tree path gives the insertion
+delay.
+
+The scan shift clock is ``clk`` itself at 10 ns (100 MHz). Every port has
+3.0 ns in shift.
+
+Port timing
+===========
+
+Every port has a buffer at its pin. Every output is driven by a flip-flop
+through that buffer, and ``scan_out[15:0]`` come from the last scan flop of
+a tile through buffers alone. The inputs reach registers of the top, some
+through a few gates (``ant_valid`` passes a NAND, an inverter and two
+buffers to the enable of the ingress data clock gate), and
+``scan_in[15:0]`` go to the first scan flop of a tile. In func the budgets
+are these, each counted from the mean arrival (section Clock) with a
+minimum of 0:
+
+.. list-table:: Port budgets and slack (sign-off of run 007, on the tile's view, estimate)
+   :header-rows: 1
+   :widths: 38 8 14 20 20
+
+   * - ports
+     - dir
+     - budget (ps)
+     - worst setup at SS (ps)
+     - worst hold at FF (ps)
+   * - ``ant_valid``, ``ant_data``, ``ant_sym``, ``ant_prb``
+     - in
+     - 330
+     - +34.6 (``ant_valid``)
+     - +12.8
+   * - ``ant_ready``
+     - out
+     - 330
+     - +372.2
+     - +81.3
+   * - ``beam_ready``
+     - in
+     - 330
+     - +47.8
+     - +18.7
+   * - ``beam_valid``, ``beam_data``, ``beam_sym``, ``beam_prb``
+     - out
+     - 330
+     - +357.2
+     - +57.0
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_last``
+     - in
+     - 470
+     - +172.1
+     - +9.8
+   * - ``cfg_ready``
+     - out
+     - 470
+     - +203.5
+     - +103.2
+   * - ``rsp_ready``
+     - in
+     - 470
+     - +113.9
+     - +34.3
+   * - ``rsp_valid``, ``rsp_data``, ``rsp_last``
+     - out
+     - 470
+     - +118.7
+     - +93.5
+   * - ``rst_n``
+     - in
+     - 470
+     - +123.1
+     - +10.6
+   * - ``scan_in``
+     - in
+     - 330
+     - +159.6
+     - +11.8
+   * - ``scan_out``
+     - out
+     - 330
+     - +119.6
+     - +75.2
+   * - ``scan_en``
+     - in
+     - 330
+     - not timed
+     - not timed
+
+The antenna and beam budgets are tight because the front end abuts the
+block, and ``ant_valid`` has the block's smallest setup margin. The
+configuration budgets are wider because the C-plane parser sits across the
+die. ``scan_en`` is a constant in both modes, so no path from it is timed
+and the Liberty view has no arc on it.
+
+The constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every
+output with 10 fF. The Liberty views were written without the driving cell,
+so the chip's own drivers apply, and their output arcs cover loads from
+1.44 to 92.16 fF. Five long nets of the weight bus inside the top are over
+the kit's 320 ps slew at SS (worst 364.4 ps), which is the open
+``electrical`` item. No port is among them.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, and the block has no
+synchronizer on it. The chip must deliver it to each instance synchronous
+to that instance's ``clk``, in both directions, within the 470 ps budget,
+and ``clk`` must run while it is low. Each instance has its own ``rst_n``,
+so one can be reset while the other keeps running.
+
+A reset clears all control state of the top and of every tile: counts,
+state machines, valid bits, FIFO pointers, the prepared PRB, the table in
+use, and every register (CTRL, SHIFT, TABLE_SELECT, counters) to 0. Data
+registers, the weight banks and the SRAM are not reset, so the index table
+survives. Everything in flight is discarded and no beam leaves for it. With
+CTRL at 0 the block comes out of reset disabled, and it must be enabled
+again by configuration.
+
+With edges E to F sampling ``rst_n`` low (one edge is a full reset), the
+earliest events are:
+
+.. list-table:: Reset timeline (Jalori-ULC interface specification, section Reset)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - edge or cycle
+   * - control of the top and the tiles in reset
+     - edges E + 2 to F + 2
+   * - block runs normally
+     - from edge F + 3
+   * - ``cfg_ready`` high
+     - from cycle F + 3
+   * - first configuration word transferred
+     - edge F + 4
+   * - a write of CTRL.enable takes effect (W)
+     - edge F + 8 at the earliest
+   * - ``ant_ready`` high, beats accepted and discarded until the first
+       ``ant_sym``
+     - from cycle W + 1
+   * - first subcarrier admitted (PRB 0's weights prepared)
+     - edge W + 73
+   * - its last beam transferred, with ``beam_ready`` high
+     - at most 24 cycles after its admission (23 in the bench, run 007)
+
+Each stream during and after the reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - port
+     - from edge E
+     - after reset
+   * - ``ant_ready``
+     - low
+     - low until CTRL.enable is written 1
+   * - ``beam_valid``
+     - low
+     - low until a subcarrier admitted after the reset reaches the port
+   * - ``cfg_ready``
+     - low to cycle F + 2
+     - high from cycle F + 3
+   * - ``rsp_valid``
+     - low
+     - low until the first answer
+
+A packet cut by the reset is lost and gets no answer, and the next word
+transferred is taken as a header, so the configuration master must start a
+new packet. A TABLE_WRITE cut by the reset leaves its word either old or
+new. A transfer offered in the first cycle after the reset waits for its
+ready and is then handled like any other.
+
+Scan
+====
+
+The block has 20 chains with full scan, and mode shift runs ``clk`` at
+10 ns with ``scan_en`` high. Chain k (0 to 15) runs from ``scan_in[k]``
+through the four chains of tile k, ``u_tile_p{pol}_c{col}`` with
+k = 8 pol + col, to ``scan_out[k]``. Chains 16 to 19 hold the top's own
+flops. The lengths are those that the scan shift simulation traced in the
+final netlist of run 007:
+
+.. list-table:: Chains (final netlist of run 007)
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - chains
+     - flops each
+     - notes
+   * - 0 to 15
+     - 2,651
+     - tile chains of 663, 663, 663 and 662 flops, and ``scan_out`` is
+       the complement of the bit shifted in
+   * - 16, 17, 18
+     - 1,592
+     - top's own flops, ``scan_out`` true
+   * - 19
+     - 1,590
+     - top's own flops, ``scan_out`` true
+
+The block has 48,782 scan flops (6,366 in the top, 2,651 in each tile) and
+no flop off a chain. The longest chain takes 2,651 shift cycles, 26.5 us at
+100 MHz.
+
+``scan_en`` drives the scan enable of every scan flop and the SE pin of
+every clock gate (41 in the top, 16 in each tile), so all clocks run while
+it is high. During shift:
+
+- ``clk`` runs at 10 ns and ``scan_en`` is held high for the whole load and
+  unload. Every other input, ``rst_n`` among them, may take any value, and
+  the scan shift simulation holds them unknown.
+- Every output follows its flop, so ``ant_ready``, ``beam_valid``,
+  ``cfg_ready`` and ``rsp_valid`` toggle with the chain data. The front end
+  and the parser must not act on them while ``scan_en`` is high.
+- The SRAM is not bypassed. Its enable and write registers lie on the
+  chains, so a shift can write the index table, which must be loaded again
+  after any scan use.
+- After scan use every control register holds chain data, so a reset is
+  needed before function.
+
+Index SRAM
+==========
+
+The index table is one ``fakeram7_2048x39`` (20.33 by 166.6 um), placed R0
+from (173.394, 152.688) to (193.724, 319.288) um in the north half of the
+spine, its pins on its west edge on M4. It blocks M1 to M4, and M5 to M7
+pass over it. Every macro pin is registered in the wrapper
+``ulc_index_sram``, and its clock pin hangs on a register leaf of the tree
+(section Clock).
+
+Its kit views stand in for the chip's memory:
+
+- One typical Liberty view (0.7 V, 25 C) is read at SS, TT and FF. The
+  constraints derate its own arcs by 10% (0.90 early, 1.10 late) at every
+  corner, and paths through it are estimates.
+- The kit has no layout, so its cell in the GDS is empty. DRC and LVS take
+  it as its LEF pins.
+- Its Liberty gives 2.98 mW on the workload, and sign-off adds the 3 mW
+  estimate (section Power).
+
+The chip's own memory must replace the LEF, the Liberty at the chip's
+corners, the simulation model, the GDS and the power figure. A memory with
+the same footprint and pins needs its GDS merged into the empty cell, the
+block's Liberty views written again with the memory's timing views in place
+of the kit's, and the two derate lines taken out of both SDC files, since
+they stand only for the missing corners. A memory of another size or
+pin plan needs the top placed and routed again.
+
+Not run
+=======
+
+These were not run or not checked for run 007, and nothing above covers
+them:
+
+- ATPG. There are no patterns and no capture simulation, and fault
+  coverage is unknown. The scan shift simulation only shifts.
+- Timing of ``scan_en``, which is constant in both modes, and of a capture
+  cycle after shift. Equivalence and the RTL comparison ran with
+  ``scan_en`` at 0, without the scan outputs.
+- Dynamic IR drop. The drop is static, with ideal supplies at the feed
+  points, and current density is not judged.
+- Crosstalk and signal integrity. Timing reads coupling capacitance as
+  ground capacitance, and no noise analysis was run.
+- Separate RC corners. The kit has one rule set, so SS and FF differ only
+  in the cells.
+- DRC on the whole top. The deck ran on 238 of 1,188 windows, and 328,766
+  markers in 16 rules that stock blocks also break were not judged. The
+  tile ran on 36 of 64 windows.
+- LVS with devices. The kit has no LVS deck, so the GDS's metal and vias
+  were traced to the cells' pins, the tiles were traced to their pins only,
+  and the SRAM was taken as its LEF pins.
+- Antenna rules, which the kit does not have.
+- Glitch power, since the activity comes from a run without cell delays,
+  and the SRAM's real power.
+- Flat timing at TT. It ran at SS and FF only. Sign-off's own timing of
+  the top reads the tile's Liberty view, which gives each arc from the
+  tile's longest paths.
+- The Liberty views against the layouts they were written from, which
+  sign-off does not judge.
+- Fanout, which neither Liberty nor the constraints limit.
+- Clock-domain crossings in mode shift, which were not searched.
+- Two instances side by side, with their spacing, the DRC at their edges
+  and the chip's drop to the bumps.
