@@ -54,7 +54,11 @@
       "+test=resets",
       "+test=markers",
       "+test=configuration",
-      "+test=arithmetic"
+      "+test=arithmetic",
+      "+test=meetings",
+      "+test=reset_answers",
+      "+test=scan_traffic",
+      "+test=ready_disable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -250,10 +250,11 @@ TABLE_READ with status OK                         G + 5
 ================================================  ==========================
 
 G is the grant cycle, the first cycle from L + 3 on in which the generator
-does not read the SRAM. A table packet's header therefore comes at L + 6 or
-L + 8 when it does not wait. After every word transferred on ``rsp``,
-``rsp_valid`` is low for one cycle, so an answer leaves one word every
-second cycle at best.
+does not read the SRAM (section Effect points, table reads). A table
+packet's header therefore comes at L + 6 or L + 8 when it does not wait.
+After every word transferred on ``rsp``, ``rsp_valid`` is low for exactly
+one cycle before the next word of the answer is offered, so with
+``rsp_ready`` high an answer leaves one word every second cycle.
 
 Effect points
 -------------
@@ -274,10 +275,16 @@ made later. The block samples or changes its registers at these edges:
        symbol's first subcarrier (the one with ``ant_sym``). The symbol
        therefore uses a write with W at or before A (L at or before A - 3).
        Every later subcarrier of the symbol carries that value to egress.
-   * - start of PRB 0
+   * - start of a preparation
      - Edge X + 3 after its event X, which is the W of an enable, the
-       admission A of PRB 272's first subcarrier, or the edge T of an
-       unexpected ``ant_sym``.
+       admission A of a subcarrier that begins a PRB while the block is
+       enabled, or the edge T of an unexpected ``ant_sym``. PRB 0 starts
+       after an enable, after the admission that begins PRB 272 and after
+       an unexpected ``ant_sym``.
+   * - table reads
+     - The generator reads the SRAM in cycles X + 3 and X + 4 of every
+       preparation. A later start replaces the preparation, together with
+       any of its reads from the later start edge on.
    * - TABLE_SELECT, used by a start of PRB 0
      - Sampled at the start edge, so a write with W at or before the start
        edge less one is used, and a write with W at the start edge or later
@@ -305,7 +312,8 @@ made later. The block samples or changes its registers at these edges:
        later.
    * - TABLE_WRITE
      - Judged for TABLE_IN_USE in cycle G and written into the SRAM at
-       edge G + 2. A generator read in any later cycle sees the new word.
+       edge G + 2. A generator read in cycle G + 1 or later sees the new
+       word.
 
 The timed cases follow from this table. For example, a TABLE_SELECT write
 whose answer header is offered at edge T is used by the restart of an
@@ -387,8 +395,9 @@ data and markers              no meaning          meaningful only with their val
 Every register reads 0 after reset, and the index table keeps its contents.
 The control of the top and of the tiles leaves reset (Jalori-ULC
 specification, section Reset) before any configuration write can take
-effect, which is at edge F + 8 at the earliest. A transfer offered in the first cycle after reset waits for its
-ready, and is then handled like any other.
+effect, which is at edge F + 8 at the earliest. A transfer offered in the
+first cycle after reset waits for its ready, and is then handled like any
+other.
 
 Requests that meet
 ==================
@@ -404,32 +413,38 @@ follows. Edges are named as in section Edges and section Effect points.
      - outcome
    * - configuration access and generator read of the SRAM in one cycle
      - The generator goes first and the access takes the next cycle in which
-       the generator does not read. The generator reads in two consecutive
-       cycles a preparation, or three when an unexpected ``ant_sym`` follows
-       an admission by one edge, so the access waits at most 3 cycles. The
-       data written or read, and the status, are the same as without the
-       collision.
+       the generator does not read (section Effect points, table reads). A
+       preparation reads in two consecutive cycles. An unexpected
+       ``ant_sym`` one edge after an admission A that begins a PRB makes
+       them three (A + 3 to A + 5), and one two edges after it makes them
+       four (A + 3 to A + 6). The access therefore waits at most 4 cycles,
+       and a table packet's header comes at L + 10 (TABLE_WRITE) or L + 12
+       (TABLE_READ) at the latest. The data written or read, and the
+       status, are the same as without the collision.
    * - TABLE_WRITE to the table in use
      - Refused with TABLE_IN_USE while the block is enabled, nothing
-       written. A write whose grant cycle falls at or after the start edge
-       of PRB 0 that switches to its table is refused. While disabled, every
-       word can be written.
+       written. The table is address bit 10, so the words beyond PRB 272
+       (546 to 1023, or 1570 to 2047) are refused with their table. While
+       disabled, every word can be written.
+   * - TABLE_WRITE to the table that a start of PRB 0 is about to use
+     - X is the start's event (section Effect points). The write is judged
+       against STATUS[0] in cycle G. A write granted in cycle X + 2
+       or earlier is written at G + 2, and the start's reads (cycles X + 3
+       and X + 4, which reach the SRAM two edges later) see the new word. A
+       write granted from cycle X + 3 on is refused.
+   * - TABLE_WRITE to the table that a start of PRB 0 is about to leave
+     - Refused while granted in cycle X + 2 or earlier, and written from
+       cycle X + 3 on. A write whose last word is transferred at X waits
+       for the start's reads and is granted in cycle X + 5.
    * - TABLE_WRITE to the table not in use
      - Written, also when TABLE_SELECT names that table.
    * - TABLE_READ of any word
      - Allowed at any time, and returns the stored word.
-   * - CTRL.enable written 1 while 0
-     - Ingress becomes unaligned at W + 1, and ``ant_ready`` is high from
-       cycle W + 1. Beats are discarded up to the first ``ant_sym``. The
-       generator starts PRB 0 of TABLE_SELECT at W + 3.
-   * - CTRL.enable written 0 while 1
-     - ``ant_ready`` is low from cycle W + 1, so no beat transfers after
-       edge W + 1. Beats transferred up to that edge are handled as before
-       the write. A subcarrier whose last beat was admitted is computed and
-       leaves normally, and a partial subcarrier is dropped. The
-       generator's work is dropped, and STATUS[2] reads 0.
-   * - CTRL written with its current value
-     - Nothing changes, and no preparation restarts.
+   * - two packets on one register or table word
+     - Packets are taken one at a time, so a read after a write returns the
+       written value.
+   * - register read in the cycle of a change
+     - The read returns the value held in cycle L + 1.
    * - SHIFT write in traffic
      - Each symbol uses the value sampled at A + 1 of its first subcarrier.
        Symbols already admitted keep their value to egress.
@@ -441,19 +456,63 @@ follows. Edges are named as in section Edges and section Effect points.
    * - counter event at edge W
      - The write wins. The counter is 0 after W and the event is not
        counted.
-   * - register read in the cycle of a change
-     - The read returns the value held in cycle L + 1.
+   * - CTRL.enable written 1 while 0
+     - Ingress becomes unaligned at W + 1, and ``ant_ready`` is high from
+       cycle W + 1. Beats are discarded up to the first ``ant_sym``. The
+       generator starts PRB 0 of TABLE_SELECT at W + 3.
+   * - CTRL.enable written 0 while 1
+     - ``ant_ready`` is low from cycle W + 1, so no beat transfers after
+       edge W + 1. Beats transferred up to that edge are handled as before
+       the write. A subcarrier whose last beat was admitted is computed and
+       leaves normally, and a partial subcarrier is dropped. An admission at
+       W or W + 1 that begins a PRB starts no preparation. The generator's
+       work is dropped, and STATUS[2] reads 0.
+   * - CTRL written with its current value
+     - Nothing changes, and no preparation restarts.
+   * - admission that begins a PRB and the preparation of its weights
+     - The completing beat waits (Jalori-ULC specification, section
+       Admission, rule d) until the ready copy is set, which is at X + 71
+       for a preparation started by X. It is admitted at X + 73 at the
+       earliest, and at X + 73 when it has been offered since and waits for
+       nothing else. The swap then reads the bank just prepared, and the
+       generator's next writes go to the other bank.
+   * - unexpected ``ant_sym`` and the swap before it
+     - The ``ant_sym`` at T is judged against the prepared PRB after T, so
+       one that follows a swap to PRB n is judged against n + 1. The
+       restart replaces the preparation that the swap started and prepares
+       PRB 0 into the same idle bank. Subcarriers already admitted keep the
+       bank that their compute start named.
    * - ``ant_sym`` while the prepared PRB is 0
      - Normal, no error, also while PRB 0 is still being prepared.
+   * - ``beam_ready`` low across a PRB change
+     - Beams wait in the output FIFO, and admission waits by rule (b) of the
+       Jalori-ULC specification, section Admission. The weights are chosen
+       at admission, so every beam keeps its value however long it waits.
+   * - transfer at the first edge of a reset
+     - ``ant_ready`` and ``cfg_ready`` are registers, so a beat or a
+       configuration word can be transferred at edge E itself. It is
+       discarded with everything else in flight.
    * - reset during a packet
-     - The packet is lost and gets no answer. The first word transferred
-       after reset is parsed as a header, so the master must start a new
-       packet. A TABLE_WRITE cut by reset leaves its word with either the
-       old or the new contents, because the SRAM is not reset.
+     - The packet is lost and gets no answer unless its answer header was
+       transferred at edge E or earlier. This holds also for a packet whose
+       last word came before E. The first word transferred after reset is
+       parsed as a header, so the master must start a new packet.
    * - reset during an answer
-     - The rest of the answer is lost, and ``rsp_valid`` is low from E.
+     - Answer words transferred at edge E or earlier have left, and no
+       further word of that answer is offered. ``rsp_valid`` is low from E.
+   * - reset and a TABLE_WRITE
+     - The word is written if the write's grant cycle G is at or before E,
+       and keeps its old contents otherwise. Without a wait, G is L + 3.
    * - reset during traffic
      - Everything in flight is discarded, and no beam leaves for it.
+   * - ``scan_en`` high during traffic
+     - ``scan_en`` opens every clock gate, and in the netlist it loads every
+       flop from its chain, so the weights, samples, FIFO entries and all
+       control state are lost. The SRAM's enable and write pins are driven
+       by scan flops, so a shift can also write any word of the index
+       table. Transfers while ``scan_en`` is high, and all port values until
+       the next reset, have no meaning. After a shift the block must be
+       reset and the index table written again.
 
 Tile ports
 ==========
@@ -504,7 +563,9 @@ beams 0 to 7 appear from S + 4 to S + 11. In other cycles ``psum_data`` has
 no meaning. The compute reads bank ``cmp_bank`` only in the cycles from S to
 ``S + SUBCARRIER_CYCLES - 1``, and needs the compute register no longer than
 that. The top never asserts ``cmp_start`` again before
-``S + SUBCARRIER_CYCLES``.
+``S + SUBCARRIER_CYCLES``. A second start inside that window would reload
+the compute register and the lane control, and the beams of both computes
+would have no meaning.
 
 The capture register may be written again from edge S on, S included,
 because the compute register takes the value from before S. At full rate
@@ -525,15 +586,18 @@ chain in the bank, so every preparation writes all four.
 
 The top never sends ``wgt_valid`` for a bank while a compute that reads it is
 in its window, and never starts a compute on a bank before that bank's
-preparation is complete.
+preparation is complete. A bank write inside a compute's window shifts the
+words that the compute reads, and its beams then have no meaning.
 
 When ``wgt_abort`` is high at an edge, no bank write caused by a phasor
-sampled before that edge happens at or after it. The next ``wgt_valid``
-comes at least 2 cycles later.
+sampled before that edge happens at or after it. A phasor sampled at that
+edge itself is not dropped by the abort. The top never sends one there, and
+the next ``wgt_valid`` comes at least 2 cycles later.
 
 Reset of a tile
 ---------------
 
 ``rst_n`` low at an edge clears the stepper's pending state, with the same
-effect as an abort, and all compute control. Bank and sample contents are
-not reset.
+effect as an abort, and all compute control. Unlike an abort, it also drops
+a phasor sampled at that edge, and a ``cmp_start`` sampled at that edge
+starts no compute. Bank and sample contents are not reset.

@@ -69,8 +69,9 @@ What is checked, and against what:
 Runs
 ----
 
-The six runs are listed in ``designs/ulc_top.json`` and ``tb/sim.mk``.
-``make sim-all`` runs them, and ``make sim-lanes3`` runs all but markers on
+The ten runs are listed in ``designs/ulc_top.json`` and ``tb/sim.mk``.
+``make sim-all`` runs the first six and ``make sim-directed`` the four
+directed runs, and ``make sim-lanes3`` runs all but markers on
 the LANES = 3 build, because the markers run places ``ant_sym`` at distances
 set for 8-cycle subcarriers. Cycles and wall times are from the runs of
 2026-12-22 (Verilator 5.046, one thread a run, on a shared machine).
@@ -135,6 +136,39 @@ set for 8-cycle subcarriers. Cycles and wall times are from the runs of
      - 4.1
 
 The six runs take about 3.9 s together, against 40 s allowed.
+
+The four directed runs time requests that meet on one resource at set
+edges, each against the outcome that the interface specification gives
+(section Requests that meet):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - contents
+   * - meetings
+     - 21 table accesses around the generator's SRAM reads with ``ant_sym``
+       1, 2 or 40 edges after the admission, 4 table writes around a table
+       switch, SHIFT, TABLE_SELECT and STATUS at their exact edges, counter
+       clears one and two edges after an admission, disables one and two
+       edges before a completing beat, admission at exactly X+73 after an
+       enable, a restart and a swap, and words beyond PRB 272.
+   * - reset_answers
+     - A TABLE_READ cut by a one-edge reset at each edge from 0 to 15 after
+       its last word, a header transferred at the reset edge, a TABLE_WRITE
+       cut at each edge from 0 to 9, and ``cfg_ready`` through F+3.
+   * - scan_traffic
+     - ``scan_en`` high for 24 cycles across admissions and a PRB change,
+       then reset, reload and a checked stream.
+   * - ready_disable
+     - A disable taking effect 64 to 72 edges after an enable, with STATUS
+       read after each. On the RTL of commit 3d6c84f it failed at 67, 68
+       and 69 edges (STATUS[2] read 1), which the RTL change of section
+       RTL freeze in the specification mends.
+
+Each directed check was seen to fail on a copy of its case files, or of the
+bench, with one expected edge or value changed.
 
 Latency and throughput
 ======================
@@ -364,6 +398,13 @@ mutants, control logic         17 of 20 caught (bar 70%)     17 of 20 caught (ba
 The lines and the branch not reached in ``ulc_top`` are the ``default`` arm
 of the parser's state machine, which no input reaches.
 
+After the RTL change (specification, section RTL freeze), with the ten runs,
+``signoff run signoff/ulc_top.toml --only lock,design,bench,coverage,mutants -j 2``
+on 2026-12-22 ended SIGNOFF PARTIAL with every selected check passed: 13
+bench items, lines 99.78% (890 of 892), branches 99.69% (322 of 323),
+mutants 29 of 30 caught with 1 proved equivalent, control logic 17 of 20.
+The survivors are the four of the table below.
+
 Surviving mutants
 -----------------
 
@@ -374,7 +415,7 @@ Surviving mutants
    * - mutant
      - change
      - reason
-   * - top 1
+   * - top 2 (top 1 before the RTL change)
      - ``ulc_ingress``: ``running & restart`` stuck at 1 in
        ``command_abort``, so every preparation command carries an abort
      - An abort only clears pending tile work, and there is none when a

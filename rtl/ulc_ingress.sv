@@ -194,6 +194,7 @@ module ulc_ingress
 
   // PREPARED PRB AND COMMANDS
   // The ingress owns the prepared PRB, so the symbol check never waits for the generator.
+  // A disable also moves the tag on, so that a done pulse sent before the abort reaches the generator is dropped.
   assign prepare_command = enable_rise | (running & (swap | restart));
 
   always_ff @(posedge clk) begin
@@ -206,7 +207,7 @@ module ulc_ingress
       end else if (swap) begin
         prepared_prb <= next_prb;
       end
-      if (prepare_command) begin
+      if (prepare_command || enable_fall) begin
         prepare_tag <= prepare_tag + 2'd1;
       end
     end

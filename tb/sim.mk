@@ -9,6 +9,8 @@ SIM_BENCH := tb/ulc_tb.sv
 SIM_RUNS := workload backpressure resets markers configuration arithmetic
 # The markers run places ant_sym at distances set for 8-cycle subcarriers.
 SIM_LANES3_RUNS := workload backpressure resets configuration arithmetic
+# Directed runs of requests that meet on one resource.
+SIM_DIRECTED_RUNS := meetings reset_answers scan_traffic ready_disable
 SIM_PERIOD_NS := 0.943
 SIM_THREADS := 2
 SIM_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module ulc_tb --timescale 1ns/1ps -Wno-fatal -O3
@@ -57,7 +59,7 @@ if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1)/logs/$(2).log; t
   grep 'BENCH FAIL' $(1)/logs/$(2).log | head -n 12; exit 1; fi
 endef
 
-.PHONY: sim-build sim sim-all sim-lanes3 sim-lanes3-run cases
+.PHONY: sim-build sim sim-all sim-directed sim-lanes3 sim-lanes3-run cases
 
 sim-build: $(SIM_DIR)/obj/Vulc_tb
 
@@ -67,6 +69,13 @@ sim: $(SIM_DIR)/obj/Vulc_tb
 sim-all: $(SIM_DIR)/obj/Vulc_tb
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim RUN=$$run || failed=1; \
+	done; \
+	exit $$failed
+
+sim-directed: $(SIM_DIR)/obj/Vulc_tb
+	@failed=0; \
+	for run in $(SIM_DIRECTED_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim RUN=$$run || failed=1; \
 	done; \
 	exit $$failed

@@ -20,6 +20,14 @@ module ulc_tb;
   localparam int TIMING_CAPACITY = 32;
   localparam int TIMED_SETTLE = 120;
   localparam int SWEEP_CAPACITY = 16;
+  localparam int PLAN_CAPACITY = 64;
+  localparam int GATE_CAPACITY = 128;
+  localparam int SCAN_CYCLES = 24;
+
+  // HELD BEAT MODES
+  localparam int GATE_FROM = 0;
+  localparam int GATE_AT = 1;
+  localparam int GATE_WAITS = 2;
 
   // REGISTERS
   localparam logic [15:0] REG_CTRL = 16'd0;
@@ -193,6 +201,14 @@ module ulc_tb;
   int timing_next = 0;
   int release_edge = -1;
 
+  // HELD BEATS AND PLANNED PACKETS
+  logic [51:0] gate_memory [GATE_CAPACITY];
+  int gate_count = 0;
+  int gate_next = 0;
+  logic [99:0] plan_memory [PLAN_CAPACITY];
+  int plan_count = 0;
+  logic [38:0] final_table [TABLE_WORDS];
+
   // BEAM SINK AND SCOREBOARD
   int beam_ready_percent = 100;
   bit beam_stall = 1'b0;
@@ -219,6 +235,7 @@ module ulc_tb;
   } answer_word_t;
 
   answer_word_t answer_queue [$];
+  answer_word_t answer_log [$];
   int answers_ready = 0;
   bit answer_pending = 1'b0;
   int rsp_ready_percent = 100;
@@ -352,6 +369,13 @@ module ulc_tb;
       last_sym_cycle = cycle;
       ant_open = 1'b0;
     end
+    if (gate_next < gate_count && ant_offer_index == gate_beat(gate_next)) begin
+      if (gate_mode(gate_next) != GATE_FROM && cycle != gate_due(gate_next)) begin
+        fail($sformatf("held beat %0d transferred at edge %0d, planned %0d", ant_offer_index, cycle,
+                       gate_due(gate_next)));
+      end
+      gate_next++;
+    end
     if (timed_beat()) begin
       if (timing_kind(timing_next) == TIMING_AFTER_PRB
           && cycle != last_prb_admit_cycle + timing_offset(timing_next)) begin
@@ -405,7 +429,7 @@ module ulc_tb;
     if (ant_valid && !ant_ready_seen) begin
       return;
     end
-    if (ant_next < ant_end && (beat_released() || (!beat_held() && !chance(ant_gap_percent)))) begin
+    if (ant_next < ant_end && (beat_released() || (!beat_held() && !gate_holds() && !chance(ant_gap_percent)))) begin
       beat = beat_memory[ant_next];
       ant_valid = 1'b1;
       ant_data = beat[191:0];
@@ -483,6 +507,7 @@ module ulc_tb;
       word.last = rsp_last_seen;
       word.data = rsp_data_seen;
       answer_queue.push_back(word);
+      answer_log.push_back(word);
       if (rsp_last_seen) begin
         answers_ready++;
         answer_pending = 1'b0;
@@ -841,6 +866,86 @@ module ulc_tb;
       return 1'b1;
     end
     return due == cycle + 1;
+  endfunction
+
+  // HELD BEATS
+  // A held beat is transferred a set number of edges after the transfer of an earlier beat of the stream. It is
+  // offered for that edge (GATE_AT), from it on (GATE_FROM), or at once so that it waits for ant_ready (GATE_WAITS).
+  task automatic load_plan(input string scenario);
+    for (int i = 0; i < GATE_CAPACITY; i++) begin
+      gate_memory[i] = '1;
+    end
+    for (int i = 0; i < PLAN_CAPACITY; i++) begin
+      plan_memory[i] = '1;
+    end
+    $readmemh({"tests/cases/", scenario, "_gates.hex"}, gate_memory);
+    $readmemh({"tests/cases/", scenario, "_plan.hex"}, plan_memory);
+    $readmemh({"tests/cases/", scenario, "_table.hex"}, final_table);
+    gate_count = 0;
+    while (gate_count < GATE_CAPACITY && !(&gate_memory[gate_count])) begin
+      gate_count++;
+    end
+    plan_count = 0;
+    while (plan_count < PLAN_CAPACITY && !(&plan_memory[plan_count])) begin
+      plan_count++;
+    end
+    gate_next = 0;
+    if (gate_count == 0 || plan_count == 0) begin
+      stop($sformatf("plan files of %s are missing or empty", scenario));
+    end
+  endtask
+
+  function automatic int gate_beat(input int index);
+    return int'(gate_memory[index][51:32]);
+  endfunction
+
+  function automatic int gate_reference(input int index);
+    return int'(gate_memory[index][31:12]);
+  endfunction
+
+  function automatic int gate_offset(input int index);
+    return int'(gate_memory[index][11:4]);
+  endfunction
+
+  function automatic int gate_mode(input int index);
+    return int'(gate_memory[index][3:0]);
+  endfunction
+
+  // planned edge of a held beat, -1 while its reference beat is still to come
+  function automatic int gate_due(input int index);
+    if (ant_last_taken < gate_reference(index)) begin
+      return -1;
+    end
+    return beat_cycle[gate_reference(index)] + gate_offset(index);
+  endfunction
+
+  function automatic bit gate_holds();
+    int due;
+    if (gate_next >= gate_count || ant_next != gate_beat(gate_next) || gate_mode(gate_next) == GATE_WAITS) begin
+      return 1'b0;
+    end
+    due = gate_due(gate_next);
+    if (due < 0) begin
+      return 1'b1;
+    end
+    if (due <= cycle && gate_mode(gate_next) == GATE_AT) begin
+      fail($sformatf("held beat %0d missed its planned edge %0d", ant_next, due));
+      return 1'b0;
+    end
+    return due > cycle + 1;
+  endfunction
+
+  // edge of a beat once it is known, from its transfer or from its gate
+  function automatic int beat_edge(input int beat);
+    if (beat <= ant_last_taken) begin
+      return beat_cycle[beat];
+    end
+    for (int index = gate_next; index < gate_count; index++) begin
+      if (gate_beat(index) == beat && gate_mode(index) != GATE_FROM) begin
+        return gate_due(index);
+      end
+    end
+    return -1;
   endfunction
 
   // A register packet timed against a beat. The beat is either held back until its planned edge or, for the
@@ -1697,6 +1802,402 @@ module ulc_tb;
     check_answer(headers[count - 1], ANSWER_OK, answer, length, "back-to-back packet");
   endtask
 
+  // CTRL WRITES
+  // The source checks follow CTRL as in reg_write: ant_ready low once a disable is answered, and high while
+  // enabled and not aligned.
+  task automatic ctrl_before(input logic [31:0] value, output bit rises, output int sym_before);
+    rises = value[0] && !ctrl_written;
+    ctrl_written = value[0];
+    if (value[0]) begin
+      ant_quiet = 1'b0;
+    end else begin
+      ant_open = 1'b0;
+    end
+    sym_before = last_sym_cycle;
+  endtask
+
+  task automatic ctrl_after(input logic [31:0] value, input bit rises, input int sym_before);
+    if (!value[0]) begin
+      repeat (2) @(negedge clk);
+      ant_quiet = 1'b1;
+    end
+    if (value[0] && rises && last_sym_cycle == sym_before) begin
+      ant_open = 1'b1;
+    end
+  endtask
+
+  // A packet whose last word is transferred at edge last, with its answer header checked at last + answer_offset
+  task automatic timed_exchange(input logic [31:0] words [16], input int length, input int last,
+                                input logic [3:0] status, input int answer_offset, input string what,
+                                output logic [31:0] answer [4]);
+    int answer_words;
+    for (int i = 0; i < length - 1; i++) begin
+      cfg_word(words[i], 1'b0);
+    end
+    if (cycle > last - 1) begin
+      stop($sformatf("%s: too late to plan, cycle %0d for edge %0d", what, cycle, last));
+    end
+    while (cycle < last - 1) begin
+      @(negedge clk);
+    end
+    if (!cfg_ready) begin
+      fail($sformatf("%s: cfg_ready low at the planned edge", what));
+    end
+    cfg_valid = 1'b1;
+    cfg_data = words[length - 1];
+    cfg_last = 1'b1;
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_data = random_word();
+    cfg_last = random_word() % 2;
+    last_word_cycle = cycle;
+    take_answer(answer, answer_words);
+    check_answer(words[0], status, answer, answer_words, what);
+    if (offer_cycle - last != answer_offset) begin
+      fail($sformatf("%s: answer header offered %0d edges after the last word, expected %0d", what,
+                     offer_cycle - last, answer_offset));
+    end
+  endtask
+
+  // PLANNED PACKETS
+  task automatic plan_packet(input int index);
+    logic [99:0] line;
+    int reference;
+    int offset;
+    int reference_edge;
+    int last;
+    int length;
+    int waited;
+    int sym_before;
+    bit rises;
+    logic [3:0] opcode;
+    logic [3:0] status;
+    logic [15:0] address;
+    logic [38:0] value;
+    logic [38:0] seen;
+    logic [31:0] words [16];
+    logic [31:0] answer [4];
+    string what;
+
+    line = plan_memory[index];
+    reference = int'(line[99:80]);
+    offset = int'($signed(line[79:72]));
+    opcode = line[71:68];
+    status = line[67:64];
+    address = line[63:48];
+    value = line[46:8];
+    what = $sformatf("packet %0d (opcode %0d, address %0d, last word %0d edges from beat %0d)", index, opcode,
+                     address, offset, reference);
+
+    // edge of the reference beat
+    waited = 0;
+    reference_edge = beat_edge(reference);
+    while (reference_edge < 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40 * WAIT_LIMIT) begin
+        stop($sformatf("%s: the reference beat never came", what));
+      end
+      reference_edge = beat_edge(reference);
+    end
+    last = reference_edge + offset;
+
+    // words
+    words[0] = header(opcode, address);
+    length = 1;
+    if (opcode == OPCODE_REG_WRITE) begin
+      words[1] = value[31:0];
+      length = 2;
+    end
+    if (opcode == OPCODE_TABLE_WRITE) begin
+      words[1] = value[31:0];
+      words[2] = random_word();
+      words[2][6:0] = value[38:32];
+      length = 3;
+    end
+
+    if (opcode == OPCODE_REG_WRITE && address == REG_CTRL) begin
+      ctrl_before(value[31:0], rises, sym_before);
+    end
+    timed_exchange(words, length, last, status, int'($signed(line[7:0])), what, answer);
+    if (opcode == OPCODE_REG_WRITE && address == REG_CTRL) begin
+      ctrl_after(value[31:0], rises, sym_before);
+    end
+
+    // read values
+    if (status == ANSWER_OK && opcode == OPCODE_REG_READ) begin
+      seen = {7'd0, answer[1]};
+      if (address == REG_STATUS) begin
+        seen[STATUS_READY] = 1'b0;
+      end
+      if (seen !== value) begin
+        fail($sformatf("%s: reads %h, expected %h", what, seen, value));
+      end
+    end
+    if (status == ANSWER_OK && opcode == OPCODE_TABLE_READ) begin
+      seen = {answer[2][6:0], answer[1]};
+      if (seen !== value || answer[2][31:7] !== '0) begin
+        fail($sformatf("%s: reads %h %h, expected %h", what, answer[2], answer[1], value));
+      end
+    end
+  endtask
+
+  // RUN: MEETINGS
+  task automatic run_meetings();
+    logic [31:0] value;
+    logic [15:0] address;
+    logic [38:0] word;
+    logic in_use;
+
+    load_cases("meetings", "workload_table.hex");
+    load_plan("meetings");
+    watchdog_cycles = 20000;
+    apply_reset(4);
+    load_prbs(0, 0, 1);
+    load_prbs(1, 0, 1);
+    configure(4'd9, 1'b0);
+    start_stream(section_start(0), section_end(0), 1'b1, 0);
+    for (int index = 0; index < plan_count; index++) begin
+      plan_packet(index);
+    end
+    wait_drain();
+    if (gate_next != gate_count) begin
+      fail($sformatf("%0d of %0d held beats transferred", gate_next, gate_count));
+    end
+    check_section_counters(0);
+
+    // table words after the plan
+    for (int index = 0; index < plan_count; index++) begin
+      if (plan_memory[index][71:68] == OPCODE_TABLE_WRITE) begin
+        address = plan_memory[index][63:48];
+        table_expect(address, final_table[address]);
+      end
+    end
+
+    // words beyond the 273 PRBs belong to the table of their address bit 10
+    reg_read(REG_STATUS, value);
+    in_use = value[STATUS_IN_USE];
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      address = table_address(table_index, 300, table_index);
+      word = {7'(random_word()), random_word()};
+      if (1'(table_index) == in_use) begin
+        table_write(address, word, ANSWER_TABLE_IN_USE);
+      end else begin
+        table_write(address, word, ANSWER_OK);
+        table_expect(address, word);
+      end
+    end
+  endtask
+
+  // RUN: RESET AGAINST ANSWERS
+  // A packet whose last word is transferred at edge last, then a reset sampled low at edge last + delay only.
+  task automatic cut_packet(input logic [31:0] words [16], input int length, input int delay, output int last,
+                            output int reset_at);
+    for (int i = 0; i < length - 1; i++) begin
+      cfg_word(words[i], 1'b0);
+    end
+    while (!cfg_ready) begin
+      @(negedge clk);
+    end
+    cfg_valid = 1'b1;
+    cfg_data = words[length - 1];
+    cfg_last = 1'b1;
+    if (delay == 0) begin
+      apply_reset(1);
+      last = reset_last_edge;
+    end else begin
+      @(negedge clk);
+      cfg_valid = 1'b0;
+      last = cycle;
+      while (cycle < last + delay - 1) begin
+        @(negedge clk);
+      end
+      apply_reset(1);
+    end
+    cfg_valid = 1'b0;
+    cfg_data = random_word();
+    cfg_last = random_word() % 2;
+    reset_at = reset_last_edge;
+    if (cfg_ready || rsp_valid) begin
+      fail($sformatf("cfg_ready %b rsp_valid %b in the cycle after reset edge %0d", cfg_ready, rsp_valid, reset_at));
+    end
+    @(negedge clk);
+    if (cfg_ready || rsp_valid) begin
+      fail($sformatf("cfg_ready %b rsp_valid %b two cycles after reset edge %0d", cfg_ready, rsp_valid, reset_at));
+    end
+    @(negedge clk);
+    if (!cfg_ready) begin
+      fail($sformatf("cfg_ready low three cycles after reset edge %0d", reset_at));
+    end
+  endtask
+
+  // answer words seen from log entry first on: a prefix of the expected ones, all at or before the reset edge
+  task automatic check_cut_answer(input int first, input logic [31:0] expected [4], input int delivered,
+                                  input int reset_at, input string what);
+    int count;
+    count = answer_log.size() - first;
+    if (count != delivered) begin
+      fail($sformatf("%s: %0d answer words transferred, expected %0d", what, count, delivered));
+    end
+    for (int i = 0; i < count && i < 4; i++) begin
+      if (answer_log[first + i].data !== expected[i] || answer_log[first + i].cycle > reset_at) begin
+        fail($sformatf("%s: answer word %0d is %h at edge %0d, expected %h by edge %0d", what, i,
+                       answer_log[first + i].data, answer_log[first + i].cycle, expected[i], reset_at));
+      end
+    end
+  endtask
+
+  task automatic run_reset_answers();
+    logic [31:0] words [16];
+    logic [31:0] answer [4];
+    logic [31:0] expected [4];
+    logic [38:0] stored;
+    logic [38:0] old_word;
+    logic [38:0] new_word;
+    logic [38:0] word;
+    logic [15:0] address;
+    int first;
+    int last;
+    int reset_at;
+    int delivered;
+
+    watchdog_cycles = 20000;
+    latency_checked = 1'b0;
+    apply_reset(4);
+
+    // TABLE_READ answer cut at each edge: header from G + 5 = L + 8, words taken at L + 9, L + 11 and L + 13
+    address = 16'd1900;
+    stored = {7'h5A, random_word()};
+    table_write(address, stored, ANSWER_OK);
+    expected[0] = header(OPCODE_TABLE_READ, address);
+    expected[1] = stored[31:0];
+    expected[2] = {25'd0, stored[38:32]};
+    for (int delay = 0; delay <= 15; delay++) begin
+      first = answer_log.size();
+      words[0] = header(OPCODE_TABLE_READ, address);
+      cut_packet(words, 1, delay, last, reset_at);
+      idle(20);
+      delivered = (reset_at >= last + 9) + (reset_at >= last + 11) + (reset_at >= last + 13);
+      check_cut_answer(first, expected, delivered, reset_at, $sformatf("TABLE_READ cut %0d edges after its last word",
+                                                                         delay));
+      table_expect(address, stored);
+    end
+
+    // a packet's first word at the reset edge is dropped, so the next word starts a packet
+    first = answer_log.size();
+    words[0] = header(OPCODE_REG_WRITE, REG_SHIFT);
+    while (!cfg_ready) begin
+      @(negedge clk);
+    end
+    cfg_valid = 1'b1;
+    cfg_data = words[0];
+    cfg_last = 1'b0;
+    apply_reset(1);
+    cfg_valid = 1'b0;
+    idle(4);
+    check_cut_answer(first, expected, 0, reset_last_edge, "REG_WRITE header at the reset edge");
+    words[0] = header(OPCODE_REG_READ, REG_SHIFT);
+    exchange(words, 1, ANSWER_OK, "REG_READ SHIFT after a header at the reset edge", answer);
+    if (answer[1] !== 32'h0) begin
+      fail($sformatf("SHIFT reads %h after a reset", answer[1]));
+    end
+
+    // TABLE_WRITE cut at each edge: written when G = L + 3 is at or before the reset edge, header from G + 3
+    for (int delay = 0; delay <= 9; delay++) begin
+      address = 16'(1910 + delay);
+      old_word = {7'(delay), random_word()};
+      new_word = ~old_word;
+      table_write(address, old_word, ANSWER_OK);
+      first = answer_log.size();
+      words[0] = header(OPCODE_TABLE_WRITE, address);
+      words[1] = new_word[31:0];
+      words[2] = {25'(random_word()), new_word[38:32]};
+      cut_packet(words, 3, delay, last, reset_at);
+      idle(20);
+      expected[0] = header(OPCODE_TABLE_WRITE, address);
+      delivered = (reset_at >= last + 7);
+      check_cut_answer(first, expected, delivered, reset_at,
+                       $sformatf("TABLE_WRITE cut %0d edges after its last word", delay));
+      table_read(address, word);
+      if (word !== ((reset_at >= last + 3) ? new_word : old_word)) begin
+        fail($sformatf("TABLE_WRITE cut %0d edges after its last word leaves %h, expected the %s word", delay, word,
+                       (reset_at >= last + 3) ? "new" : "old"));
+      end
+    end
+  endtask
+
+  // RUN: SCAN SHIFT IN TRAFFIC
+  task automatic run_scan_traffic();
+    logic [31:0] value;
+    load_cases("workload", "workload_table.hex");
+    watchdog_cycles = 20000;
+    apply_reset(4);
+    load_prbs(0, 0, 8);
+    configure(4'd9, 1'b0);
+    start_stream(0, 6 * PRB_BEATS, 1'b1, 0);
+
+    // shift across admissions and a PRB change, with the beam port held
+    wait_beats(2 * PRB_BEATS - 12);
+    beam_stall = 1'b1;
+    idle(2);
+    scan_en = 1'b1;
+    idle(SCAN_CYCLES);
+    scan_en = 1'b0;
+    idle(4);
+
+    // reset, table written again, enable, and a checked stream
+    apply_reset(3);
+    beam_stall = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(16'(i), 32'h0);
+    end
+    load_prbs(0, 0, 8);
+    configure(4'd9, 1'b0);
+    wait_beats(ant_next + 20);
+    start_stream(0, 4 * PRB_BEATS, 1'b1, 0);
+    wait_drain();
+    check_counters(0, 0, 0, 4 * 12);
+    reg_read(REG_STATUS, value);
+    if (value !== 32'hE) begin
+      fail($sformatf("STATUS %h after the stream, expected e", value));
+    end
+  endtask
+
+  // RUN: WEIGHTS READY AFTER A DISABLE
+  // STATUS[2] rises at X + 71 of the enable X and must read 0 after any disable, here one applied near that edge.
+  task automatic run_ready_disable();
+    logic [31:0] words [16];
+    logic [31:0] answer [4];
+    logic [31:0] value;
+    int enable_edge;
+    int sym_before;
+    bit rises;
+    string list;
+
+    load_cases("workload", "workload_table.hex");
+    watchdog_cycles = 20000;
+    latency_checked = 1'b0;
+    apply_reset(4);
+    load_prbs(0, 0, 0);
+    list = "";
+    for (int distance = 64; distance <= 72; distance++) begin
+      reg_write(REG_CTRL, 32'h1, ANSWER_OK);
+      enable_edge = last_word_cycle + 3;
+      words[0] = header(OPCODE_REG_WRITE, REG_CTRL);
+      words[1] = 32'h0;
+      ctrl_before(32'h0, rises, sym_before);
+      timed_exchange(words, 2, enable_edge + distance - 3, ANSWER_OK, 4,
+                     $sformatf("disable %0d edges after the enable", distance), answer);
+      ctrl_after(32'h0, rises, sym_before);
+      reg_read(REG_STATUS, value);
+      list = {list, $sformatf(" %0d:%h", distance, value)};
+      if (value[STATUS_READY] !== 1'b0 || value[STATUS_ENABLED] !== 1'b0) begin
+        fail($sformatf("STATUS %h after a disable applied %0d edges after the enable", value, distance));
+      end
+    end
+    $display("ready_disable: STATUS after a disable at each distance from the enable:%s", list);
+  endtask
+
   // RUN: ARITHMETIC
   task automatic run_arithmetic();
     load_cases("arithmetic", "arithmetic_table.hex");
@@ -1729,6 +2230,10 @@ module ulc_tb;
       "markers": run_markers();
       "configuration": run_configuration();
       "arithmetic": run_arithmetic();
+      "meetings": run_meetings();
+      "reset_answers": run_reset_answers();
+      "scan_traffic": run_scan_traffic();
+      "ready_disable": run_ready_disable();
       default: stop($sformatf("unknown run '%s'", test_name));
     endcase
 

@@ -347,6 +347,327 @@ def arithmetic(memory, generator):
     return scenario
 
 
+# MEETINGS
+# Every symbol of the meetings scenario is one subcarrier, and its beats are held to set edges: the ant_sym beat
+# a gap after the previous admission and the completing beat MEETING_SETTLE edges after the ant_sym beat, when
+# PRB 0's weights are ready. Packets are timed by the edge of their last word against one of these beats.
+MEETING_SETTLE = 80
+MEETING_GAP = 40
+MEETING_READY = 73
+
+# gate modes: the beat is offered for the planned edge, from it on, or at once and must wait for the planned edge
+GATE_AT = 1
+GATE_FROM = 0
+GATE_WAITS = 2
+MEETING_WAIT_OFFSETS = range(2, 8)
+MEETING_WAIT_GAPS = (1, 2, MEETING_GAP)
+
+OPCODE_REG_WRITE = 1
+OPCODE_REG_READ = 2
+OPCODE_TABLE_WRITE = 3
+OPCODE_TABLE_READ = 4
+PACKET_WORDS = {OPCODE_REG_WRITE: 2, OPCODE_REG_READ: 1, OPCODE_TABLE_WRITE: 3, OPCODE_TABLE_READ: 1}
+
+
+class MeetingPlan:
+    """Beats, gates and packets of the meetings scenario, with the edges that the interface gives for them."""
+
+    def __init__(self, memory, generator):
+        self.scenario = Scenario(memory)
+        self.generator = generator
+        self.gates = []
+        self.packets = []
+        self.edges = {}
+        self.commands = []
+        self.events = []
+        self.ctrl_writes = [(-1000, 1)]
+        self.next_gap = None
+        self.symbol_start = None
+
+    @property
+    def model(self):
+        return self.scenario.model
+
+    # edges
+    def setting(self, edge):
+        """CTRL.enable as it stands in cycle edge."""
+        return [value for write, value in self.ctrl_writes if write <= edge][-1]
+
+    def running(self, edge):
+        return self.setting(edge) and self.setting(edge - 1)
+
+    def reads(self):
+        """Cycles in which the generator reads the table: two from X + 3 for each command, cut by the next one."""
+        commands = sorted(self.commands + [(edge, True) for edge in self.events if self.running(edge)])
+        cycles = set()
+        for index, (edge, prepares) in enumerate(commands):
+            cut = commands[index + 1][0] + 3 if index + 1 < len(commands) else None
+            if prepares:
+                cycles.update(cycle for cycle in (edge + 3, edge + 4) if cut is None or cycle < cut)
+        return cycles
+
+    # beats
+    def sym_beat(self):
+        return self.symbol_start
+
+    def last_beat(self):
+        return self.symbol_start + m.BEATS - 1
+
+    def begin(self, reference=None, gap=None, settle=MEETING_SETTLE, admit_at=None, mode=GATE_AT):
+        """Place the next symbol's ant_sym beat gap edges after the reference beat (the last admission by default),
+        and its completing beat settle edges later or at edge admit_at."""
+        self.symbol_start = len(self.scenario.beats)
+        if self.edges:
+            reference = self.last_admission if reference is None else reference
+            gap = self.next_gap if gap is None else gap
+            self.gates.append((self.symbol_start, reference, gap, GATE_AT))
+            self.edges[self.symbol_start] = self.edges[reference] + gap
+        else:
+            self.edges[self.symbol_start] = 0
+        self.settle = settle if admit_at is None else admit_at - self.edges[self.symbol_start]
+        self.mode = mode
+        self.edges[self.last_beat()] = self.edges[self.symbol_start] + self.settle
+        self.samples = random_samples(self.generator)
+
+    def sym(self):
+        if self.model.enabled and self.model.prepared_prb != 0:
+            self.events.append(self.edges[self.symbol_start])
+        self.scenario.beat(m.pack_beat(self.samples, 0), True, True)
+        for beat in range(1, m.BEATS - 1):
+            self.scenario.beat(m.pack_beat(self.samples, beat))
+
+    def complete(self, gap=MEETING_GAP):
+        """The completing beat as placed by begin; gap leads to the next ant_sym."""
+        index = self.last_beat()
+        self.gates.append((index, self.symbol_start, self.settle, self.mode))
+        admitted = self.model.enabled and self.model.aligned
+        self.scenario.beat(m.pack_beat(self.samples, m.BEATS - 1))
+        if self.mode != GATE_FROM:
+            if admitted:
+                self.events.append(self.edges[index])
+            self.last_admission = index
+        else:
+            del self.edges[index]
+        self.next_gap = gap
+
+    def next_prb(self, settle):
+        """A subcarrier that begins the next PRB right after the last admission, its completing beat offered at
+        once and transferred settle edges after that admission."""
+        reference = self.last_admission
+        self.symbol_start = len(self.scenario.beats)
+        self.samples = random_samples(self.generator)
+        self.scenario.beat(m.pack_beat(self.samples, 0), False, True)
+        for beat in range(1, m.BEATS - 1):
+            self.scenario.beat(m.pack_beat(self.samples, beat))
+        index = self.last_beat()
+        self.gates.append((index, reference, settle, GATE_WAITS))
+        self.edges[index] = self.edges[reference] + settle
+        self.scenario.beat(m.pack_beat(self.samples, m.BEATS - 1))
+        self.events.append(self.edges[index])
+        self.last_admission = index
+
+    # packets
+    def packet(self, reference, offset, opcode, address, value=0):
+        """A packet whose last word is transferred offset edges after the reference beat, applied to the model now."""
+        last = self.edges[reference] + offset
+        model = self.model
+        if opcode == OPCODE_REG_WRITE:
+            status = model.write_register(address, value)
+            if address == s.CTRL and status == s.OK:
+                previous = self.setting(last + 3)
+                self.ctrl_writes.append((last + 3, value & 1))
+                if (value & 1) != previous:
+                    self.commands.append((last + 3, bool(value & 1)))
+        elif opcode == OPCODE_REG_READ:
+            status, value = model.read_register(address)
+        elif opcode == OPCODE_TABLE_WRITE:
+            status = model.write_table(address, value)
+        else:
+            status, value = model.read_table(address)
+        self.packets.append(dict(reference=reference, offset=offset, last=last, opcode=opcode, status=status,
+                                 address=address, value=value))
+
+    def new_word(self):
+        return self.generator.randrange(1 << 39)
+
+    def finish(self):
+        """Answer header edges: L + 4 for register packets, G + 3 and G + 5 for table packets."""
+        reads = self.reads()
+        previous_free = None
+        for packet in sorted(self.packets, key=lambda p: p["last"]):
+            last = packet["last"]
+            length = PACKET_WORDS[packet["opcode"]]
+            if packet["opcode"] in (OPCODE_REG_WRITE, OPCODE_REG_READ):
+                header = last + 4
+            else:
+                grant = last + 3
+                while grant in reads:
+                    grant += 1
+                header = grant + (5 if packet["opcode"] == OPCODE_TABLE_READ else 3)
+            packet["answer"] = header - last
+            answers = 1
+            if packet["status"] == s.OK and packet["opcode"] == OPCODE_REG_READ:
+                answers = 2
+            if packet["status"] == s.OK and packet["opcode"] == OPCODE_TABLE_READ:
+                answers = 3
+            # the first word needs the previous answer gone, one word every second cycle
+            assert previous_free is None or last - (length - 1) > previous_free, packet
+            previous_free = header + 2 * answers
+        self.packets.sort(key=lambda p: p["last"])
+
+
+def meetings(memory, generator):
+    """Packets and markers timed to the edges at which requests meet on the index table, registers and counters."""
+    plan = MeetingPlan(memory, generator)
+    scenario = plan.scenario
+    scenario.configure(WORKLOAD_SHIFT_FIRST)
+    reads = [m.table_address(table, 1, half) for table in (0, 1) for half in (0, 1)]
+
+    # table access against the generator's reads, with ant_sym 1, 2 or 40 edges after the admission
+    plan.begin()
+    plan.sym()
+    plan.complete()
+    count = 0
+    for gap in MEETING_WAIT_GAPS:
+        trials = [(OPCODE_TABLE_READ, offset) for offset in MEETING_WAIT_OFFSETS] + [(OPCODE_TABLE_WRITE, 3)]
+        for opcode, offset in trials:
+            plan.begin()
+            plan.sym()
+            if opcode == OPCODE_TABLE_READ:
+                plan.packet(plan.last_beat(), offset - 3, opcode, reads[count % len(reads)])
+            else:
+                plan.packet(plan.last_beat(), offset - 3, opcode, m.table_address(1, 150 + count, count % 2),
+                            plan.new_word())
+            plan.complete(gap=gap)
+            count += 1
+
+    # table writes granted one cycle before and at the start of PRB 0 that switches the table in use
+    switches = [
+        (1, (1, 0), -1),   # to the table about to be used, granted before the start: written and used
+        (0, (0, 1), 0),    # to the table about to be used, granted after the start: TABLE_IN_USE
+        (1, (0, 0), -1),   # to the table about to be left, granted before the start: TABLE_IN_USE
+        (0, (1, 1), 0),    # to the table about to be left, granted after the start: written
+        (1, None, 0),      # table 1 in use with both words written above
+        (0, None, 0),
+    ]
+    for select, target, offset in switches:
+        plan.begin()
+        plan.packet(plan.sym_beat(), -16, OPCODE_REG_WRITE, s.TABLE_SELECT, select)
+        if target is not None and offset < 0:
+            plan.packet(plan.sym_beat(), offset, OPCODE_TABLE_WRITE, m.table_address(target[0], 0, target[1]),
+                        plan.new_word())
+        plan.sym()
+        if target is not None and offset >= 0:
+            plan.packet(plan.sym_beat(), offset, OPCODE_TABLE_WRITE, m.table_address(target[0], 0, target[1]),
+                        plan.new_word())
+        plan.complete()
+    switch_statuses = [p["status"] for p in plan.packets if p["opcode"] == OPCODE_TABLE_WRITE][-4:]
+    assert switch_statuses == [s.OK, s.TABLE_IN_USE, s.TABLE_IN_USE, s.OK]
+
+    # SHIFT with W at the admission and one edge after it
+    plan.begin()
+    plan.sym()
+    plan.packet(plan.last_beat(), -3, OPCODE_REG_WRITE, s.SHIFT, 4)
+    plan.complete()
+    plan.begin()
+    plan.sym()
+    plan.complete()
+    plan.packet(plan.last_beat(), -2, OPCODE_REG_WRITE, s.SHIFT, 11)
+
+    # TABLE_SELECT with W two and three edges after an unexpected ant_sym
+    plan.begin()
+    plan.packet(plan.sym_beat(), -1, OPCODE_REG_WRITE, s.TABLE_SELECT, 1)
+    plan.sym()
+    plan.complete()
+    plan.begin()
+    plan.sym()
+    plan.packet(plan.sym_beat(), 0, OPCODE_REG_WRITE, s.TABLE_SELECT, 0)
+    plan.complete()
+
+    # STATUS[0] read in the cycle before and the cycle of the start of PRB 0
+    plan.begin()
+    plan.packet(plan.sym_beat(), 1, OPCODE_REG_READ, s.STATUS)
+    plan.sym()
+    plan.complete()
+    plan.begin()
+    plan.packet(plan.sym_beat(), -16, OPCODE_REG_WRITE, s.TABLE_SELECT, 1)
+    plan.sym()
+    plan.packet(plan.sym_beat(), 2, OPCODE_REG_READ, s.STATUS)
+    plan.complete()
+    plan.begin()
+    plan.packet(plan.sym_beat(), -16, OPCODE_REG_WRITE, s.TABLE_SELECT, 0)
+    plan.sym()
+    plan.complete()
+    shifts = [sub.shift for sub in plan.model.subcarriers][-7:]
+    tables = [sub.table for sub in plan.model.subcarriers][-7:]
+    assert shifts == [4, 4, 11, 11, 11, 11, 11] and tables == [0, 0, 1, 1, 0, 1, 0], (shifts, tables)
+
+    # counter clears with W one edge before and at the edge where the event counts
+    for register in (s.SUBCARRIERS, s.SYM_ERRORS):
+        for offset in (-2, -1):
+            plan.begin()
+            if register == s.SUBCARRIERS:
+                plan.sym()
+                if offset == -2:
+                    plan.packet(plan.last_beat(), offset, OPCODE_REG_WRITE, register, 0)
+                plan.complete()
+                if offset == -1:
+                    plan.packet(plan.last_beat(), offset, OPCODE_REG_WRITE, register, 0)
+                plan.packet(plan.last_beat(), 10, OPCODE_REG_READ, register)
+            else:
+                if offset == -2:
+                    plan.packet(plan.sym_beat(), offset, OPCODE_REG_WRITE, register, 0)
+                plan.sym()
+                if offset == -1:
+                    plan.packet(plan.sym_beat(), offset, OPCODE_REG_WRITE, register, 0)
+                plan.packet(plan.sym_beat(), 10, OPCODE_REG_READ, register)
+                plan.complete()
+    clears = [p["value"] for p in plan.packets if p["opcode"] == OPCODE_REG_READ][-4:]
+    assert clears == [1, 0, 1, 0], clears
+
+    # disable with W one edge and two edges before the completing beat
+    plan.begin()
+    plan.sym()
+    plan.complete()
+    plan.packet(plan.last_beat(), -4, OPCODE_REG_WRITE, s.CTRL, 0)
+    plan.packet(plan.last_beat(), 10, OPCODE_REG_WRITE, s.CTRL, 1)
+    plan.begin(mode=GATE_FROM)
+    plan.sym()
+    plan.packet(plan.sym_beat(), MEETING_SETTLE - 5, OPCODE_REG_WRITE, s.CTRL, 0)
+    plan.packet(plan.sym_beat(), MEETING_SETTLE + 10, OPCODE_REG_WRITE, s.CTRL, 1)
+    plan.complete()
+
+    # completing beats that wait for their PRB's weights, ready at X + 71 and admitted at X + 73
+    held_sym = plan.sym_beat()
+    enable_edge = plan.ctrl_writes[-1][0]
+    plan.begin(reference=held_sym, gap=MEETING_SETTLE + 40, admit_at=enable_edge + MEETING_READY, mode=GATE_WAITS)
+    plan.sym()
+    plan.complete()
+    plan.begin(settle=MEETING_READY, mode=GATE_WAITS)
+    plan.sym()
+    plan.complete()
+    plan.next_prb(MEETING_READY)
+    plan.begin()
+    plan.sym()
+    plan.complete()
+
+    plan.finish()
+    scenario.close_section()
+    model = plan.model
+    assert model.align_errors == 0
+    return plan
+
+
+def write_meetings(plan):
+    write_scenario("meetings", plan.scenario)
+    write_lines(HERE / "meetings_gates.hex", [f"{beat:05x}{reference:05x}{offset:02x}{exact:x}"
+                                             for beat, reference, offset, exact in plan.gates])
+    write_lines(HERE / "meetings_plan.hex",
+                [f"{p['reference']:05x}{p['offset'] & 0xFF:02x}{p['opcode']:x}{p['status']:x}{p['address']:04x}"
+                 f"{p['value']:010x}{p['answer'] & 0xFF:02x}" for p in plan.packets])
+    write_table(HERE / "meetings_table.hex", plan.model.memory)
+
+
 # CROSS CHECK
 def cross_check(scenario, every):
     """Recompute some subcarriers through the lanes, with 3 and 4 lanes."""
@@ -421,6 +742,15 @@ Formats:
   whose answer header is offered, or whose last word is transferred, at the
   offset after the beat's transfer, and kinds 3 and 4 a REG_READ timed the
   same way. Kind 5 is a REG_WRITE made while the beat waits.
+- ``*_gates.hex`` holds one held beat a line: beat (5 digits), reference beat
+  (5) and offset (2), so that the beat is transferred that many edges after
+  the reference beat, then a digit that is 1 when that edge is exact and 0
+  when it is only the earliest.
+- ``*_plan.hex`` holds one packet a line: reference beat (5 digits), edge of
+  the last word counted from that beat's transfer (2, two's complement),
+  opcode (1), status (1), address (4), the value written or the value that
+  a read must return (10, STATUS bit 2 left out), and the edge from which
+  the answer header is offered, counted from the last word (2).
 """
 
 
@@ -433,6 +763,7 @@ def main():
         "arithmetic": arithmetic(arithmetic_table, random.Random(5)),
         "races": races(workload_table, random.Random(6)),
     }
+    meeting_plan = meetings(workload_table, random.Random(7))
     cross_check(scenarios["workload"], 97)
     cross_check(scenarios["markers"], 7)
     cross_check(scenarios["arithmetic"], 1)
@@ -442,6 +773,7 @@ def main():
     write_table(HERE / "arithmetic_table.hex", arithmetic_table)
     for name, scenario in scenarios.items():
         write_scenario(name, scenario)
+    write_meetings(meeting_plan)
 
     descriptions = {
         "workload_table.hex": "index table of every scenario but the arithmetic one",
@@ -462,6 +794,12 @@ def main():
         "races_beams.hex": "expected beams of the timed packets",
         "races_sections.hex": "counters after the timed packets",
         "races_timing.hex": "SHIFT, TABLE_SELECT and STATUS packets timed against the sampling edges",
+        "meetings_beats.hex": "one-subcarrier symbols whose beats are held to set edges",
+        "meetings_beams.hex": "expected beams of the meetings scenario",
+        "meetings_sections.hex": "counters after the meetings scenario",
+        "meetings_gates.hex": "the held beats of the meetings scenario",
+        "meetings_plan.hex": "packets timed against the held beats, with status, value and answer edge",
+        "meetings_table.hex": "index table after the meetings scenario's table writes",
     }
     rows = "\n".join(f"   * - {name}\n     - {text}, written by gen_cases.py" for name, text in descriptions.items())
     (HERE / "README.rst").write_text(README.format(rows=rows))
