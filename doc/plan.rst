@@ -505,7 +505,7 @@ Every top pin is on the south edge, on M5, in this order from west to east:
 
 The bits of a bus run from bit 0 in the west. The 377 pins sit on every
 second M5 track, 0.096 um apart, and span 36.1 um centred on the spine
-(x 171.330 to 207.426 um), so every pin, ``clk`` included, lies at the
+(x 158.700 to 194.796 um), so every pin, ``clk`` included, lies at the
 spine's south end. The project keeps this order as a pin-order file that the pin script
 reads, and the file is frozen with the outline.
 
@@ -557,8 +557,8 @@ Clocking
 ========
 
 There is one clock, ``clk``. Its pin lies in the middle of the south edge,
-under the spine. Both levels build their trees with the same clock-tree
-step:
+under the spine. Both levels build their trees in the same clock-tree
+step, and the top adds a script of its own, described below:
 
 - The tree starts at the level's clock pin and uses ``BUFx4``, ``BUFx8`` and
   ``BUFx12`` (``BUFx12`` at the root), with sink clustering, and clock wires
@@ -590,26 +590,47 @@ The first routed tile was built from the netlist before the current RTL
 (the phasor multiplier has since been rewritten). Both runs are described in
 their run records, "First routed tile" and "Tile rebuilt on the current RTL".
 
-At the top, the tiles' ``clk`` pins are sinks of the tree builder's macro
-tree. The tile's timing view carries its clock insertion delay (187 to 204 ps
-at SS) as its clock tree path, and the builder balances the tiles' pins that
-much earlier than the top's registers. The top's tree differs from the
-tile's in four ways:
+At the top, the tree is built by its own script from the floorplan
+(``flow/ulc_top/clock_tree.tcl``). The tile's timing view carries its clock
+insertion delay as its clock tree path (171 to 208 ps at SS in the view of
+run 007), so the tiles' pins must be clocked that much before the top's
+registers. When the tiles' pins were sinks of the tree builder, it balanced
+them by building the register tree 18 buffers deep, and the top's registers
+were clocked at 614 to 694 ps at SS (run 007). The tree now has four parts:
 
-- The SRAM's clock pin is taken off the clock before the tree is built and
-  hung afterwards on the leaf net of the nearest register, because the
-  builder would otherwise put it on the macro tree and clock it well before
-  the registers that read it.
-- Leaves span at most 40 um and take at most 20 sinks, levels are balanced,
-  and no dummy loads are added. A dummy load on one leaf added 150 ps there
-  at FF in a trial.
-- Chains 16 to 19 are put in clock leaf order once the tree stands (the
-  flops of one leaf net stay together, and the leaves follow their flops'
-  mean position in the placed chain). Without it, 1,477 scan inputs missed
-  hold before repair, and 122 with it.
-- Hold repair may add buffers up to 30% of the cells, since the gated groups
-  of the sample spine and the weight bus are clocked after the free
-  registers that feed them.
+- A ``BUFx24`` root at the clock pin takes the pin's net, so the pin drives
+  a few microns of wire. Both other parts start on its output.
+- The 16 tiles' pins stand in four columns (the tiles' edges beside the
+  spine and the two side channels) and four rows. Their tree is an H in the
+  spine: one buffer at the centre of the array, one for each half, one for
+  each row, and one beside each tile's pin. It reaches the pins at 272 to
+  293 ps at SS on estimated wires (run 008).
+- The registers and clock gates get the tree builder's tree, with leaves of
+  at most 20 sinks and 40 um, balanced levels and no dummy loads. Buffers
+  are added ahead of its root until the top's registers are clocked as late
+  as the tiles' registers (the tiles' pins plus the midpoint of the view's
+  clock tree path), to within half a buffer.
+- Two passes then mend what the builder leaves. A clock net with more than
+  50 ps of slew at SS on estimated wires gets a buffer for its farther half
+  of sinks, midway to them, since the builder's buffers in the side channels
+  and across the tiles are legalized tens of microns from their sinks. Then
+  the leaves of the port registers are trimmed around the median arrival: a
+  leaf more than 15 ps early takes one more buffer, and a leaf more than
+  15 ps late is driven from one level higher, where its parent drives other
+  leaves too.
+
+The SRAM's clock pin is taken off the clock before the tree is built and
+hung afterwards on the leaf net of the nearest register, since the builder
+would otherwise clock it with the tiles. Chains 16 to 19 are put in clock
+leaf order once the tree stands (the flops of one leaf net stay together,
+and the leaves follow their flops' mean position in the placed chain).
+Without it, 1,477 scan inputs missed hold before repair, and 122 with it.
+The repairs then run in a session of their own on the tree's database.
+
+Hold repair may still add buffers up to 30% of the cells. The tree of
+run 008 needed 2,967 hold buffers at the tree step, against 5,331 on the
+builder's tree of run 007, so the allowance can come down once a routed run
+confirms the count at global route.
 
 The arrivals that the top's run records give are those of the top's own
 registers and of the tiles' pins. Flat timing (section Sign-off) shows the
@@ -676,7 +697,7 @@ The top's grid is named by layer:
 layer      width (um)             pitch (um)  job
 =========  =====================  ==========  =================================================
 M1, M2     0.018 (rails)          0.54        cell rails in the spine
-M5         0.12                   5.4         straps in the spine, crossing the SRAM's M4 pins
+M5         0.12                   2.7         straps in the spine, crossing the SRAM's M4 pins
 M6         0.288                  3.6         crossing the tiles' M5 straps
 M7         0.544                  7.2         spreading current between M6 and M8
 M8         1.6                    5.4         mesh
@@ -799,3 +820,13 @@ in the flow
 (section Clocking). Coverage of lines and branches runs in CI from the
 freeze on. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
+
+One change followed. The directed run ``ready_disable`` read STATUS[2] as 1
+after a disable that took effect 67 to 69 edges after an enable, where the
+interface specification keeps the bit 0: the disable cleared the ready
+copy, but the generator's done pulse, sent before the abort reached it,
+still carried the current tag and set the bit again. A disable now also
+moves the preparation tag on (``ulc_ingress.sv``). The bench, the directed
+runs, the LANES = 3 build, mutants and coverage were run again on the
+changed RTL. The routed top of run 008 was built from the RTL before this
+change.
