@@ -87,6 +87,13 @@ foreach iterm $late_pins {
   $iterm connect $leaf_net
   puts [format "%s/%s hung on %s of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$leaf_net getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+
+  # A buffer of its own beside the pin drives the macro, since the leaf's
+  # wire to it left 117 ps of slew at the SRAM's pin at SS (run 008).
+  estimate_parasitics -placement
+  set macro_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets -of_objects $macro_pin] -load_pins $macro_pin \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name clkbuf_macro -net_name clk_macro
 }
 
 # SCAN ORDER

@@ -3,7 +3,6 @@ source flow/scripts/clock_arrival.tcl
 set block [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_L
 set root_buffer BUFx24_ASAP7_75t_L
-set register_root_buffer BUFx16f_ASAP7_75t_L
 
 proc clock_net_of {iterm} {
   return [[$iterm getNet] getName]
@@ -305,3 +304,87 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
 }
 update_arrivals
+
+# PORT REGISTER OUTLIERS
+# Ends of the top's scan chains count as port registers wherever they lie,
+# and the leaf trim can't move one register alone. A port register more than
+# 12 ps early takes a BUFx4 ahead of its clock pin for each 18 ps. One more
+# than 12 ps late that no clock gate drives moves to the nearest free leaf
+# within 40 um whose registers are clocked near the median.
+proc behind_gate {pin} {
+  set net [get_nets -of_objects $pin]
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return 1
+    }
+    set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]]
+  }
+}
+
+set all {}
+set arrivals [dict create]
+foreach pin $port_registers {
+  set arrival [dict get [clock_arrival $pin] ss]
+  lappend all $arrival
+  dict set arrivals [get_full_name $pin] $arrival
+}
+set median [lindex [lsort -real $all] [expr {[llength $all] / 2}]]
+
+set free_leaves {}
+foreach pin $registers {
+  set net [get_nets -of_objects $pin]
+  set name [get_full_name $net]
+  if {[dict exists $free_leaves $name] || [behind_gate $pin]} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin [driver_of $net]] getAvgXY] found x y
+  dict set free_leaves $name [list $net [dict get [clock_arrival $pin] ss] $x $y]
+}
+
+set delayed 0
+set late {}
+dict for {name arrival} $arrivals {
+  set pin [get_pins $name]
+  if {$arrival < $median - 12.0} {
+    set stages [expr {min(4, max(1, round(($median - $arrival) / 18.0)))}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_skew -net_name clk_skew
+    }
+    incr delayed
+  } elseif {$arrival > $median + 12.0 && ![behind_gate $pin]} {
+    lappend late $pin
+  }
+}
+
+set moved 0
+foreach pin $late {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  dict for {leaf_name leaf} $free_leaves {
+    lassign $leaf net leaf_arrival leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {abs($leaf_arrival - $median) < 6.0 && $distance < [ord::microns_to_dbu 40.0]
+        && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    set target [sta::sta_to_db_net $best]
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+  }
+}
+puts [format "port register outliers: median %.1f ps at SS, %d delayed, %d moved" $median $delayed $moved]
+detailed_placement
+update_arrivals
+
