@@ -660,6 +660,14 @@ paths, where the view's hold slack then came within 5 ps of flat timing.
 These derates are in the flow alone; sign-off reads the unchanged
 constraints, and flat timing checks the result.
 
+Flat timing (``make flat-timing``) is the authority for hold across the
+tiles' edges. The top's sign-off run reads the tiles' views, whose hold
+arcs at the tile's pins are 18 to 26 ps looser than the tile's shortest
+paths (run 006), so a pass there does not show that those paths hold. The
+derates bring the flow's repairs close to flat timing on the measured
+paths, but they are fitted on four endpoints, not derived from every tile
+pin.
+
 Tile port budgets
 =================
 

@@ -63,11 +63,24 @@ tiles as netlists.
   flow changes that run 006 called for: the tile's clock port buffer and
   the tiles' early derates in the top's repairs (specification, section
   Clocking).
-- RTL freeze is declared at commit 3d6c84f ("Rebalance the tile's lane
-  pipeline"), the last commit that changed `rtl/`. No report of runs 006 and
-  007, no review finding and no failing test calls for an RTL change: every
-  miss above lies in the top's clock tree, its repairs or its power grid
-  (specification, section RTL freeze). Coverage runs in CI from the freeze on.
+- The top's clock tree is now built by its own script
+  (`flow/ulc_top/clock_tree.tcl`, specification, section Clocking), its
+  first row under the pins is kept free of cells, and the repairs at global
+  route aim 30% under the slew limit. On global-route estimates of run 009
+  the top's registers are clocked at 483 ps at SS (637 ps on the builder's
+  tree of run 007), the port registers lie within 34.5 ps of their mean
+  against 47.15 ps, and hold repair needs 3,643 and 634 buffers against
+  5,331 and 1,067. Clock slew at some gated weight-bus leaves is still
+  over 60 ps at SS (runs 008 and 009). No sign-off run has been made on
+  runs 008 or 009 yet, so the figures of the targets table are those of
+  run 007.
+- RTL freeze was declared at commit 3d6c84f ("Rebalance the tile's lane
+  pipeline"). One RTL change followed at commit 21166ca, for a failing
+  directed run (`ready_disable`: STATUS[2] read 1 after a late disable);
+  the bench, mutants and coverage were run again on it (specification,
+  section RTL freeze). Run 009 is built from that RTL; the layouts of
+  run 007, which the targets table quotes, are from the RTL before it.
+  Coverage runs in CI from the freeze on.
 - The project's own checks that stand beside the sign-off command are listed
   below with their state.
 
@@ -88,7 +101,9 @@ check with its failing runs on damaged layouts. Other targets:
 | `make signoff` | both levels from RTL to GDS and hand-off views, their whole sign-off runs, and every own check |
 | `make all` | the tile from RTL to GDS and its hand-off views |
 | `make handoff-ulc_top` | the top from RTL to GDS and its hand-off views, on the tile's views |
+| `make handoff` | one folder a level under `build/handoff` with GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and the SDC of each mode, checked for a missing or empty file (see `doc/integration.rst`) |
 | `make sim-all`, `make sim-lanes3` | the testbench at four and three lanes |
+| `make sim-directed` | the four directed runs of requests that meet on one resource |
 | `make report-psum-ulc_top` | the partial-sum paths from the outer tiles |
 | `make own-targets` | every target script and its failing run on a bad input |
 | `make flat-timing`, `make flat-timing-bad` | flat timing of both levels at SS and FF, and its failing runs |
