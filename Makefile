@@ -245,5 +245,6 @@ signoff:
 -include tests/ci.mk
 -include tests/checks.mk
 -include flow/flat.mk
+-include flow/view_hold.mk
 -include flow/own_checks.mk
 -include flow/handoff.mk

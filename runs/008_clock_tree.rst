@@ -8,8 +8,9 @@ that leave its stages as they were (the clock arrival procedures moved to a
 file of their own, the slew margin is unset for the tile, and the tree step
 is split into two sessions only where a level has a tree script), so the
 top read the tile's layout and views of run 007. Detailed routing was
-started on this global route and had not ended when this record was
-written. No sign-off run was made on run 008.
+started on this global route and stopped in its third optimization pass,
+to give the cores to run 009, which supersedes it. No sign-off run was made
+on run 008.
 
 Clock tree
 ----------
@@ -142,6 +143,6 @@ The drop was not analysed on run 008.
 Not run
 -------
 
-Detailed routing had not ended, so there is no extracted timing, flat
+Detailed routing was stopped, so there is no extracted timing, flat
 timing, drop analysis or sign-off run on run 008. The tile's hold views and
 the fitted early derates (``BLOCK_HOLD_DERATE``) are unchanged.
