@@ -63,3 +63,60 @@ Hold repair at global route spent about 400 iterations on
 ``u_tree_p0.column_im[97]/D`` from ``u_tile_p0_c4/psum_data[47]``, the same
 endpoint that stalled the trial tree of run 008, and ended with 3 endpoints
 left for a last round that met them.
+
+Detailed route and sign-off
+---------------------------
+
+Detailed routing ended with 0 violations in 8,359 s at 8 threads (slower
+than run 007's 5,584 s, since other runs shared the cores for the first
+hour). ``signoff run signoff/ulc_top.toml -j 10 --only`` every check but
+drc, bench, coverage, mutants and record (7.5 min) ended SIGNOFF FAIL:
+
+::
+
+    fail pending/port_skew/func/*: nothing fails under the pending row ulc_top:clocks:port_skew/func/*: remove the row
+    fail slew/func/TT: 69.294 ps (at most 60), u_weight_bus.group_data[213]$_DFF_P_/CLK; 2 of 6366 pins over
+    fail pending/slew/*/SS: nothing fails under the pending row ulc_top:electrical:slew/*/SS: remove the row
+    fail pending/drop/VSS: nothing fails under the pending row ulc_top:ir:drop/VSS: remove the row
+    fail hold/func/FF: -0.00893 ns (at least 0), ant_data[123] to u_ingress.beat_data[123]$_DFF_P_/D; 126 of 15641 endpoints miss
+    fail final/test=scan_traffic: BENCH FAIL cycle 476: rsp_valid with no packet pending
+    fail ulc_tile: build/signoff/ulc_tile/report.json says PASS, but changed since: rtl/ulc_ingress.sv
+
+==========================================  ==================  ==================
+item                                        run 007             run 009
+==========================================  ==================  ==================
+port registers off the mean clock, SS       70.4 ps (fail)      23.4 ps (pass)
+clock slew at TT                            157.1 ps, 27 pins   69.3 ps, 2 pins
+slew at SS                                  364.4 ps, 5 pins    passes
+static drop, worse rail                     1.559% VSS (fail)   0.913% VSS (pass)
+summed drop, ``make ir-sum``                1.738%              1.091%
+setup at SS (ps)                            +34.6               +65.3
+hold at FF (ps)                             +0.3                -8.9 (126 inputs)
+mean clock arrival at SS (ps)               not kept            442.5
+power (mW)                                  175.7               175.6
+==========================================  ==================  ==================
+
+The three classes of run 007 pass. Two new misses came with the tree:
+hold from the antenna data pins into the ingress registers, whose clocks
+moved to the median and whose input hold was not repaired for it, and the
+directed run ``scan_traffic`` at gate level, where ``scan_en`` shifts
+every flop (the SRAM's enable and write registers among them) while the
+run expects RTL behaviour after its reset. ``levels`` fails because the
+tile's sign-off report is older than the RTL change, although the tile
+does not use ``ulc_ingress.sv``. drc was not run.
+
+Flat timing (``make flat-timing`` on sign-off's layout and SPEF of the top
+and the tile's of run 007):
+
+=====================================  ==========  ==========
+figure (ps)                            SS          FF
+=====================================  ==========  ==========
+setup, whole design                    +65.3       +262.6
+hold at the top                        -4.2        -7.2
+hold inside a tile                     +28.2       +7.1
+hold out of a tile                     +36.7       +4.4
+hold into a tile                       not listed  +26.2
+=====================================  ==========  ==========
+
+Flat timing fails on the same ``ant_data`` to ``u_ingress`` hold paths;
+across the tiles' edges it passes, by +4.4 ps at FF out of a tile.

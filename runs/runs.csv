@@ -22,3 +22,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007,2026-12-22,ulc_top,6_final,34.6,0,0.3,0,0,5329,sign-off FAIL on ir (VSS 1.559%); clocks (port skew and typical-corner clock slew) and electrical (five pins of slew) pending; flat timing passes
 008,2026-12-22,ulc_top,6_2_global_route,39.0,0,12.0,0,,,clock tree by script (root at the pin; H to the tiles; register tree delayed to the tiles registers); mean clock arrival 485.8 ps at SS against 637.1; 2967+574 hold buffers against 5331+1067; port registers 131.5 ps apart at SS (two scan-chain ends); 30% slew margin
 009,2026-12-22,ulc_top,6_2_global_route,32.7,0,12.0,0,,,RTL of 21166ca and flow of 9e8ec52; port registers 34.5 ps off their mean at SS (46.7 ps apart) on global-route estimates; 3643+634 hold buffers; 32 clock pins over 60 ps at SS (worst 100.6 on a weight-bus gated leaf)
+009,2026-12-23,ulc_top,6_final,65.3,0,-8.9,0,,5286,sign-off (all but drc) FAIL: port skew 23.4 ps, drop 0.913% and slew pass; clock slew 69.3 ps at TT on 2 pins; hold -8.9 ps at FF on ant_data inputs; gatesim scan_traffic; levels

@@ -14,7 +14,7 @@ checks are described in [doc/verification.rst](doc/verification.rst).
 
 ![Routed ulc_top](runs/ulc_top_layout.png)
 
-The picture is the top's GDS of run 007, routing and supply metal alone
+The picture is the top's GDS of run 009, routing and supply metal alone
 (`make picture-ulc_top`): the 16 tiles in four rows of four, mirrored in the
 two east columns, the spine between the two middle columns with the SRAM
 (no layout in the kit, so it is blank) at its north end, and the supply
@@ -32,9 +32,9 @@ mesh over all.
 | tile outline | near square, 58% at the start, M1 to M5 | 71.874 x 71.820 um, 58% at the floorplan, signals M2 to M5 | 007 |
 | top outline | near square, channels 10 um at most, M1 to M7, M8 and M9 power | 353.484 x 327.324 um, channels 8.0 um, signals M2 to M7, grid M1 to M9, 79.3% utilization | 007 |
 | pins | every interface on the south edge, frozen order | 377 pins in the order of `flow/ulc_top/pin_order.txt` | 007, `make targets` |
-| static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top, fed at the bumps | tile 0.179%; top 1.559% on VSS with the tiles' power counted, over its 1.5%; 1.738% summed | 007 |
-| clock tree | skew at the port registers 5% of the period, clock slew 60 ps at TT | tile passes; top: port registers spread 70.4 ps at SS, 27 clock pins over 60 ps at TT (worst 157.1 ps) | 007 |
-| slew | the kit's 320 ps | tile passes; top: five pins over at SS, worst 364.4 ps | 007 |
+| static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top, fed at the bumps | tile 0.179% (007); top 0.913% on VSS with the tiles' power counted; 1.091% summed | 009 |
+| clock tree | skew at the port registers 5% of the period, clock slew 60 ps at TT | tile passes (007); top: port registers within 23.4 ps of the mean, 2 clock pins over 60 ps at TT (worst 69.3 ps) | 009 |
+| slew | the kit's 320 ps | tile passes (007); top passes | 009 |
 | size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells, top 22,433 of its own (23,549 synthesized), 32,839 placed, 299,329 over both levels | 007 |
 | power | on the workload run's activity | tile 9.26 mW a copy; top 175.7 mW in all as the sign-off command counts it, 154.1 mW of it in the 16 tiles and the SRAM | 007 |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.78% and 99.69% | 007 |
@@ -51,35 +51,30 @@ tiles as netlists.
 - `ulc_tile` is built by make from RTL to GDS and its hand-off views, and
   its whole sign-off run passes (run 007, SIGNOFF PASS).
 - `ulc_top` is built by make from RTL to GDS and its hand-off views on the
-  tile's views (run 007). Its whole sign-off run ends SIGNOFF FAIL: every
-  check passes but `ir` (1.559% on VSS against 1.5%, once the tiles' power
-  counts), `electrical` (five pins over the slew limit at SS) and `clocks`
-  (skew at the port registers at SS and TT, and 27 clock pins over the
-  typical-corner slew limit). All three stand in `signoff/pending` with
-  their figures (the `ir` row was written after that run), so the design as
-  a whole is not signed off.
-- Flat timing of both levels together (`make flat-timing`, sign-off's
-  layouts and SPEF of both levels) passes at SS and FF (run 007), after the
-  flow changes that run 006 called for: the tile's clock port buffer and
-  the tiles' early derates in the top's repairs (specification, section
-  Clocking).
-- The top's clock tree is now built by its own script
-  (`flow/ulc_top/clock_tree.tcl`, specification, section Clocking), its
-  first row under the pins is kept free of cells, and the repairs at global
-  route aim 30% under the slew limit. On global-route estimates of run 009
-  the top's registers are clocked at 483 ps at SS (637 ps on the builder's
-  tree of run 007), the port registers lie within 34.5 ps of their mean
-  against 47.15 ps, and hold repair needs 3,643 and 634 buffers against
-  5,331 and 1,067. Clock slew at some gated weight-bus leaves is still
-  over 60 ps at SS (runs 008 and 009). No sign-off run has been made on
-  runs 008 or 009 yet, so the figures of the targets table are those of
-  run 007.
+  tile's views. On run 009 (RTL of 21166ca, flow of 9e8ec52, the tile of
+  run 007) sign-off without drc ends SIGNOFF FAIL: the three classes that
+  failed on run 007 (`ir`, `electrical` and the port skew) now pass, and the
+  open items are clock slew on two gated weight-bus pins at TT (69.3 ps),
+  hold at FF and TT from `ant_data` into the ingress registers (-8.9 ps on
+  126 endpoints), the directed run `scan_traffic` on the routed netlist,
+  and `levels`, since the tile's sign-off report predates the RTL change.
+  All stand in `signoff/pending`, so the design is not signed off. drc was
+  not run on run 009, and `make signoff` has not been run end to end from a
+  clean checkout.
+- Flat timing of both levels together (`make flat-timing`) passed at SS
+  and FF on run 007. On run 009 it fails on the same `ant_data` hold paths
+  (-4.2 ps at SS, -7.2 ps at FF) and passes across the tiles' edges (+4.4 ps
+  at FF out of a tile). The top's clock tree is built by its own script
+  (`flow/ulc_top/clock_tree.tcl`, specification, section Clocking); its
+  registers are clocked at 442.5 ps at SS on run 009, and hold repair needed
+  3,643 and 634 buffers against 5,331 and 1,067 on run 007.
 - RTL freeze was declared at commit 3d6c84f ("Rebalance the tile's lane
   pipeline"). One RTL change followed at commit 21166ca, for a failing
   directed run (`ready_disable`: STATUS[2] read 1 after a late disable);
   the bench, mutants and coverage were run again on it (specification,
-  section RTL freeze). Run 009 is built from that RTL; the layouts of
-  run 007, which the targets table quotes, are from the RTL before it.
+  section RTL freeze). Run 009 is built from that RTL; the tile's layout
+  and the top's rows of the targets table marked 007 are from the RTL
+  before it.
   Coverage runs in CI from the freeze on.
 - The project's own checks that stand beside the sign-off command are listed
   below with their state.
