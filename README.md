@@ -24,8 +24,8 @@ mesh over all.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +26.2 ps at SS, hold +7.0 ps at FF; top on the tile's views: setup +34.6 ps at SS, hold +0.3 ps at FF; both extracted, both modes | 007 |
-| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | passes: SS setup +56.1 ps and hold +0.3 ps (a top input, `cfg_data[4]`), FF hold +0.8 ps and setup +261.8 ps; hold inside a tile +6.9 ps and out of a tile +2.3 ps at FF | 007 |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile (007): setup +26.2 ps at SS, hold +7.0 ps at FF; top on the tile's views (009, commit 9e8ec52): setup +65.3 ps at SS, hold -8.9 ps at FF on 126 `ant_data` inputs, -3.9 ps at TT; both extracted, both modes | 007, 009 |
+| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | fails on hold from `ant_data` into the ingress registers (-4.2 ps at SS, -7.2 ps at FF); setup +65.3 ps at SS; hold inside a tile +7.1 ps and out of a tile +4.4 ps at FF | 009 |
 | throughput | 8 cycles a subcarrier (11 with 3 lanes) | 8.000 (11.000 with 3 lanes) | bench, workload run |
 | latency | 24 cycles at most (27 with 3 lanes) | 23 (26 with 3 lanes) | bench, every run with beam_ready high |
 | SLVT share | 25% of cells at most | 0% at both levels (0 of 20,417 and 0 of 32,839), LVT only | 007 |
@@ -38,7 +38,7 @@ mesh over all.
 | size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells, top 22,433 of its own (23,549 synthesized), 32,839 placed, 299,329 over both levels | 007 |
 | power | on the workload run's activity | tile 9.26 mW a copy; top 175.7 mW in all as the sign-off command counts it, 154.1 mW of it in the 16 tiles and the SRAM | 007 |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.78% and 99.69% | 007 |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, `ir` failed and `clocks` and `electrical` pending; `ir` has a pending row since | 007 |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (007); top (009, every check but drc): SIGNOFF FAIL on clock slew at TT, hold at FF and TT, gate-level `scan_traffic` and `levels`, all in `signoff/pending` | 007, 009 |
 
 Runs are the records in `runs/` (`runs/runs.csv` is the table). The top's
 sign-off timing rests on the tile's Liberty views, which give each arc from
@@ -124,7 +124,7 @@ input that must fail. States are those of run 007.
 | floorplan and scan targets (outline, pin edge and order, pin and routing layers, tile orientation, channels, SRAM place, keep-outs, scan flops, enables, chains, start utilization) | `flow/scripts/check_targets.tcl`, `make targets` | passes on both levels; the damaged copies fail |
 | SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,417 tile cells and 0 of 32,839 top cells SLVT; the damaged netlists fail |
 | summed static drop | `tests/targets/check_ir_sum.py`, `make ir-sum` | fails: the top's 1.559% is over its 1.5% (pending row `ir_drop_ulc_top`); tile 0.179% and 1.738% summed pass; doctored tile reports fail as they must |
-| flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | passes at SS and FF, with the margins in the targets table; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
+| flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | fails on run 009 (hold from `ant_data` into the ingress registers, -7.2 ps at FF), passed on run 007; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
 | four-state simulation after reset (Icarus, RTL) | `tests/fourstate/`, `make fourstate` | passes (100 cycles, no unknown control output); fails with the reset left out |
 | scan shift simulation through every chain of the final netlists | `tests/scan/`, `make scan-ulc_tile scan-ulc_top` | tile: 4 chains of 663, 663, 663 and 662 flops pass in Icarus; top: 20 chains pass in Verilator (chains 0 to 15 of 2,651 flops through the tiles, 16 to 19 of 1,592, 1,592, 1,592 and 1,590); a netlist with one chain broken fails on that chain at both levels |
 | bump plan against the built grid | `flow/ulc_top/bump_plan.tcl`, `make bump-check-ulc_top` | matches; a plan with one point moved fails |
