@@ -9,8 +9,12 @@ set block [ord::get_db_block]
 # CONSTRAINTS ON THE TREE
 # The tree is read from its own database, so that the repairs start from a
 # fresh timing graph after the tree's own edits. The SDC is read once the
-# tree stands, so the port budgets count from the register nearest the mean
-# clock arrival.
+# tree stands and its wires are estimated, so the port budgets count from
+# the register nearest the mean clock arrival with wires, as sign-off picks
+# it. Read before the estimate, the SDC took the register nearest the mean
+# of cell delays alone, clocked 21 ps later at FF than sign-off's, and the
+# input hold of the ingress registers missed by 8.9 ps at FF (run 009).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/scripts/scan_paths.tcl

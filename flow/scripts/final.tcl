@@ -1,7 +1,5 @@
 source flow/scripts/corners.tcl
 read_db $::env(LEVEL_BUILD)/6_3_detail_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set report $::env(LEVEL_BUILD)/6_final
 
 # FILL
@@ -22,6 +20,12 @@ write_spef $::env(LEVEL_BUILD)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(LEVEL_BUILD)/6_final.spef
 }
+
+# CONSTRAINTS
+# Read on the extracted wires, so the port budgets count from the register
+# that sign-off takes as nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
 # REPORTS
 report_worst_slack -max

@@ -1,9 +1,5 @@
 source flow/scripts/corners.tcl
 read_db $::env(LEVEL_BUILD)/6_1_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source flow/scripts/scan_paths.tcl
-source flow/scripts/block_hold_derates.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(FLOW_DONT_USE)
@@ -12,6 +8,16 @@ set report $::env(LEVEL_BUILD)/6_2_global_route
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_report_file $report.congestion.rpt -verbose
+
+# CONSTRAINTS
+# The SDC is read on the routed wires' estimate, so the port budgets count
+# from the register nearest the mean clock arrival with wires, as sign-off
+# picks it.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/scripts/scan_paths.tcl
+source flow/scripts/block_hold_derates.tcl
 
 # PIN SLEW LIMIT
 # A hardened block's timing view gives its input pins no slew limit, so long
