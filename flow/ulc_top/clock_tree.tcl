@@ -214,7 +214,10 @@ for {set round 0} {$round < 2} {incr round} {
     if {[regexp {^clk_(root|delay|tiles|u_tile)} [get_full_name $net]]} {
       continue
     }
-    if {[get_property $pin slew_max_rise] > $leaf_slew && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    if {[get_property $pin slew_max_rise] > $leaf_slew} {
       dict set slow_nets [get_full_name $net] $net
     }
   }
@@ -243,6 +246,73 @@ for {set round 0} {$round < 2} {incr round} {
   puts "clock nets over $leaf_slew ps of slew at SS, round $round: [dict size $slow_nets]"
   detailed_placement
 }
+
+# FAR REGISTERS
+# The split above leaves the nearer half of a net's sinks on its buffer. A
+# leaf buffer that stands away from all of its registers keeps some of them
+# far: in run 009 a gated weight-bus leaf buffer stood in the row channel at
+# y 85.5 um, its registers 70 to 85 um away up the east side channel, and
+# after two splits it still drove two of them at 83 and 84 um, whose routed
+# wire read 69.3 ps of clock slew at TT against the 60 ps limit; a second
+# such leaf read 58.0 ps at 69 um. No other leaf that drives registers
+# reached 48 um there. Each net that drives a register farther than
+# leaf_reach from its buffer hands every sink farther than half that to one
+# new buffer, midway between its buffer and their centre.
+set leaf_reach 55.0
+proc sink_distances {net driver_x driver_y} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    set master [[[$db_pin getInst] getMaster] getName]
+    lassign [$db_pin getAvgXY] found x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    set register [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+    lappend sinks [list $distance $x $y $pin $register]
+  }
+  return $sinks
+}
+update_arrivals
+set reach_nets [dict create]
+foreach pin $registers {
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $reach_nets $net_name] || [regexp {^clk_(root|delay|tiles|u_tile)} $net_name]} {
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1 || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set sinks [sink_distances $net $driver_x $driver_y]
+  set reach 0.0
+  foreach sink $sinks {
+    if {[lindex $sink 4]} {
+      set reach [expr {max($reach, [lindex $sink 0])}]
+    }
+  }
+  dict set reach_nets $net_name $reach
+  if {$reach <= $leaf_reach} {
+    continue
+  }
+  set far_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    if {[lindex $sink 0] > $leaf_reach / 2} {
+      lappend far_pins [lindex $sink 3]
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+  }
+  set split_x [expr {($driver_x + $sum_x / [llength $far_pins]) / 2}]
+  set split_y [expr {($driver_y + $sum_y / [llength $far_pins]) / 2}]
+  puts [format "clock net %s reaches a register %.1f um from its buffer: %d of %d sinks to a new buffer" \
+    $net_name $reach [llength $far_pins] [llength $sinks]]
+  insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $far_pins \
+    -location [list [ord::dbu_to_microns $split_x] [ord::dbu_to_microns $split_y]] -buffer_name clkbuf_reach -net_name clk_reach
+}
+detailed_placement
 
 # PORT REGISTERS
 # The port budgets count from one clock arrival, so the registers at the
