@@ -141,7 +141,11 @@ runs/$(1)_layout.png: build/$(1)/6_final.gds flow/scripts/layout_image.py
 	$$(call run,$(1),picture,$$(KLAYOUT) -zz -rd gds_file=$$< -rd png_file=$$@ -r flow/scripts/layout_image.py)
 
 # The views come from the latest legal database and the functional SDC
-# without its driving cells, one corner a session. Global placement is
+# without its driving cells and output loads, one corner a session: the
+# writer counts an input's driving cell into every arc from it, and a set
+# load at an output on top of the load that the view's table is read at
+# (clock-to-output 12 to 14 ps long at FF, read by make view-hold-error on
+# run 007's tile). Global placement is
 # skipped, since its cells may still overhang the core. A hand-off or a
 # sign-off run always takes the final database, even where an earlier one is
 # all that exists yet.
@@ -150,7 +154,7 @@ $(1)_VIEW_DB ?= $$(if $$($(1)_HANDOFF_GOAL),build/$(1)/6_final.odb,$$(or $$(last
 
 build/$(1)/views/$(1).sdc: constraints/$(1)_func.sdc
 	@mkdir -p $$(@D)
-	grep -v set_driving_cell $$< > $$@
+	grep -v -e set_driving_cell -e set_load $$< > $$@
 
 # The routed database is timed with its extracted parasitics.
 $(1)_VIEW_SPEF = $$(if $$(filter %/6_final.odb,$$($(1)_VIEW_DB)),build/$(1)/6_final.spef)
@@ -219,16 +223,26 @@ ci-flow: ci-ulc_tile
 # SIGN-OFF
 # Every level is built to GDS and its hand-off views, the tile first, and
 # each level's whole sign-off run follows, then the project's own checks.
-# Every step runs, so that one failure does not hide the others.
+# The tile's sign-off runs beside the top's build, which needs only the
+# tile's views; its output follows once the top is built. Every step runs,
+# so that one failure does not hide the others.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-ulc_tile signoff-ulc_top own-targets flat-timing flat-timing-bad checks
+SIGNOFF_STEPS = signoff-ulc_top own-targets flat-timing flat-timing-bad checks
 
 signoff-%: handoff-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff:
 	@failed=; \
+	echo "[signoff] handoff-ulc_tile"; \
+	$(MAKE) --no-print-directory handoff-ulc_tile || failed="$$failed handoff-ulc_tile"; \
+	echo "[signoff] signoff-ulc_tile beside handoff-ulc_top, output in build/signoff-ulc_tile.log"; \
+	$(MAKE) --no-print-directory signoff-ulc_tile > build/signoff-ulc_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory handoff-ulc_top || failed="$$failed handoff-ulc_top"; \
+	wait $$tile || failed="$$failed signoff-ulc_tile"; \
+	echo "[signoff] signoff-ulc_tile"; \
+	cat build/signoff-ulc_tile.log; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "[signoff] $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -49,8 +49,13 @@ ulc_top_PLACE_DENSITY = 0.55
 # there aim 30% under it, since extraction read long nets' wire capacitance
 # 25 to 35% above the global route's estimate on the first routed top. The
 # tiles' view reads hold from their longest paths, so the repairs give the
-# tiles' arcs early derates of 0.86 on delays and 1.3 on checks, fitted to
-# flat timing of the first routed top (flow/scripts/block_hold_derates.tcl).
+# tiles' arcs early derates of 0.86 on delays and 1.3 on checks
+# (flow/scripts/block_hold_derates.tcl), first fitted to flat timing of the
+# first routed top. make view-hold-error, over every pin of run 007's tile
+# against its views written without output loads, asks for at most 0.917
+# (FF) and 0.910 (SS) on delays and at least 1.19 (FF) and 1.24 (SS) on
+# checks without the tile's own uncertainty, so both derates hold with
+# margin: about 5% of a 160 to 280 ps clock-to-output on delays.
 ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" CLOCK_TREE_TCL=flow/ulc_top/clock_tree.tcl \
   CTS_ARGS="-sink_clustering_max_diameter 40 -sink_clustering_size 20 -balance_levels -dont_use_dummy_load" \
   SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320 SLEW_MARGIN=30 BLOCK_HOLD_DERATE="u_tile_* 0.86 1.3"
