@@ -160,7 +160,14 @@ edges, each against the outcome that the interface specification gives
        cut at each edge from 0 to 9, and ``cfg_ready`` through F+3.
    * - scan_traffic
      - ``scan_en`` high for 24 cycles across admissions and a PRB change,
-       then reset, reload and a checked stream.
+       then reset, reload and a checked stream. The interface specification
+       gives the ports no meaning from a shift until the next reset, so the
+       bench's port monitors are off in that window and on again from the
+       first reset edge; a run that ends in the window fails. In the RTL
+       ``scan_en`` shifts nothing, so only the routed netlist shows the
+       window: on run 009's netlist, with the monitors on, the run failed at
+       cycle 476 (``rsp_valid`` with no packet pending, data from the shifted
+       flops); with the monitors off in the window it passes there.
    * - ready_disable
      - A disable taking effect 64 to 72 edges after an enable, with STATUS
        read after each. On the RTL of commit 3d6c84f it failed at 67, 68

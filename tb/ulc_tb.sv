@@ -171,6 +171,14 @@ module ulc_tb;
   logic reset_edge = 1'b0;
   int reset_last_edge = 0;
 
+  // SHIFT SINCE RESET
+  // The interface specification (section Requests that meet, scan_en high
+  // during traffic) gives the ports no meaning from a shift until the next
+  // reset, since the shift loads every flop of the netlist from its chain.
+  // The port monitors below are off in that window; the run's own checks
+  // after the reset are not, and a run that ends in the window fails.
+  bit shifted = 1'b0;
+
   // DUT OUTPUTS BEFORE THE LAST EDGE
   logic ant_ready_seen = 1'b0;
   logic beam_valid_seen = 1'b0;
@@ -289,6 +297,11 @@ module ulc_tb;
     if (!rst_n) begin
       reset_last_edge <= cycle + 1;
     end
+    if (scan_en) begin
+      shifted <= 1'b1;
+    end else if (!rst_n) begin
+      shifted <= 1'b0;
+    end
   end
 
   // WATCHDOG
@@ -310,14 +323,14 @@ module ulc_tb;
 
   // RESET AND QUIET PORTS
   always @(negedge clk) begin
-    if (reset_edge && (ant_ready || beam_valid || cfg_ready || rsp_valid)) begin
+    if (reset_edge && !shifted && (ant_ready || beam_valid || cfg_ready || rsp_valid)) begin
       fail($sformatf("port active in reset: ant_ready %b beam_valid %b cfg_ready %b rsp_valid %b",
                      ant_ready, beam_valid, cfg_ready, rsp_valid));
     end
-    if (ant_quiet && ant_ready) begin
+    if (ant_quiet && ant_ready && !shifted) begin
       fail("ant_ready high while the block is in reset or disabled");
     end
-    if (ant_open && !ant_ready) begin
+    if (ant_open && !ant_ready && !shifted) begin
       fail("ant_ready low while the block is enabled and not aligned");
     end
   end
@@ -449,20 +462,20 @@ module ulc_tb;
   // STREAM PROCESS
   always @(negedge clk) begin
     // transfers at the last edge
-    if (beam_valid_seen && beam_ready_edge) begin
+    if (beam_valid_seen && beam_ready_edge && !shifted) begin
       check_beam();
     end
-    if (beam_valid_seen && !beam_ready_edge && !reset_edge) begin
+    if (beam_valid_seen && !beam_ready_edge && !reset_edge && !shifted) begin
       if (!beam_valid || beam_data !== beam_data_seen || beam_sym !== beam_sym_seen || beam_prb !== beam_prb_seen) begin
         fail("beam port changed while stalled");
       end
     end
-    if (ant_valid_edge && ant_ready_seen) begin
+    if (ant_valid_edge && ant_ready_seen && !shifted) begin
       take_beat();
     end
 
     // stray beams
-    if (beam_valid && expected_queue.size() == 0 && !reset_edge) begin
+    if (beam_valid && expected_queue.size() == 0 && !reset_edge && !shifted) begin
       fail($sformatf("beam_valid with nothing expected: data %h", beam_data));
     end
 
@@ -477,7 +490,7 @@ module ulc_tb;
     end
 
     // steady state
-    if (steady_check && LANES == 4 && first_admit_cycle >= 0 && ant_valid && !ant_ready) begin
+    if (steady_check && LANES == 4 && first_admit_cycle >= 0 && ant_valid && !ant_ready && !shifted) begin
       fail($sformatf("ant_ready low in steady state at beat %0d", ant_offer_index));
     end
 
@@ -491,7 +504,7 @@ module ulc_tb;
   // CONFIGURATION PROCESS
   always @(negedge clk) begin
     answer_word_t word;
-    if (cfg_valid_edge && cfg_ready_seen) begin
+    if (cfg_valid_edge && cfg_ready_seen && !shifted) begin
       if (answer_pending) begin
         fail("cfg word accepted while an answer is pending");
       end
@@ -499,7 +512,7 @@ module ulc_tb;
         answer_pending = 1'b1;
       end
     end
-    if (rsp_valid_seen && rsp_ready_edge) begin
+    if (rsp_valid_seen && rsp_ready_edge && !shifted) begin
       if (!answer_pending) begin
         fail($sformatf("answer word %h with no packet pending", rsp_data_seen));
       end
@@ -514,25 +527,25 @@ module ulc_tb;
         answer_offered = 1'b0;
       end
     end
-    if (rsp_valid && !rsp_valid_seen && !answer_offered) begin
+    if (rsp_valid && !rsp_valid_seen && !answer_offered && !shifted) begin
       offer_cycle = cycle;
       answer_offered = 1'b1;
     end
-    if (rsp_valid_seen && !rsp_ready_edge && !reset_edge) begin
+    if (rsp_valid_seen && !rsp_ready_edge && !reset_edge && !shifted) begin
       if (!rsp_valid || rsp_data !== rsp_data_seen || rsp_last !== rsp_last_seen) begin
         fail("rsp port changed while stalled");
       end
     end
-    if (rsp_valid && !answer_pending && !reset_edge) begin
+    if (rsp_valid && !answer_pending && !reset_edge && !shifted) begin
       fail($sformatf("rsp_valid with no packet pending: data %h", rsp_data));
     end
 
-    if (answer_pending && cfg_ready) begin
+    if (answer_pending && cfg_ready && !shifted) begin
       fail("cfg_ready high while an answer is pending");
     end
 
     // cfg_ready is high whenever no answer is pending, from the third cycle after reset
-    if (cycle >= reset_last_edge + 3 && !answer_pending && !cfg_ready) begin
+    if (cycle >= reset_last_edge + 3 && !answer_pending && !cfg_ready && !shifted) begin
       fail("cfg_ready low with no answer pending");
     end
 
@@ -2239,6 +2252,9 @@ module ulc_tb;
 
     // end of run
     idle(20);
+    if (shifted) begin
+      fail("run ended after a shift with no reset since");
+    end
     if (expected_queue.size() != 0) begin
       fail($sformatf("%0d subcarriers never left", expected_queue.size()));
     end
