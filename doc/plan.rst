@@ -618,6 +618,15 @@ were clocked at 614 to 694 ps at SS (run 007). The tree now has four parts:
   leaf more than 15 ps early takes one more buffer, and a leaf more than
   15 ps late is driven from one level higher, where its parent drives other
   leaves too.
+- A leaf buffer that drives a register more than 55 um away hands every
+  sink farther than 27.5 um to one new buffer, midway between it and their
+  centre. On run 009 two gated weight-bus leaf buffers stood in the row
+  channel at y 85.5 um with all their registers 70 to 85 um away up the
+  east side channel; the farther-half split had left two registers at 83
+  and 84 um on one of them, and their routed wire read 69.3 ps of clock
+  slew at TT against the 60 ps limit (58.0 ps on the other). No other leaf
+  that drives registers reached 48 um there, and on run 009's placement the
+  pass finds these two nets alone.
 
 The SRAM's clock pin is taken off the clock before the tree is built and
 hung afterwards on the leaf net of the nearest register, since the builder
@@ -665,8 +674,21 @@ tiles' edges. The top's sign-off run reads the tiles' views, whose hold
 arcs at the tile's pins are 18 to 26 ps looser than the tile's shortest
 paths (run 006), so a pass there does not show that those paths hold. The
 derates bring the flow's repairs close to flat timing on the measured
-paths, but they are fitted on four endpoints, not derived from every tile
-pin.
+paths. ``make view-hold-error`` derives them from every tile pin: over
+run 007's tile, against its views written without the output load that the
+functional SDC sets (with it, the views counted the load twice and their
+clock-to-output read 12 to 14 ps longer at FF), the delays ask for an early
+derate of at most 0.917 at FF and 0.910 at SS, and the checks for at least
+1.19 at FF and 1.24 at SS without the tile's own 8 ps uncertainty. The
+flow's 0.86 and 1.3 hold with margin; the result is still judged by flat
+timing, not by the derates.
+
+The flow reads the SDC once the wires are estimated (after the tree, at
+global route and in the final report), as sign-off does: the port budgets
+count from the register nearest the mean clock arrival, and with cell
+delays alone the flow took a register clocked 21 ps later at FF than the
+one sign-off takes. On run 009 the flow therefore repaired input hold into
+the ingress registers to +12 ps while sign-off read -8.9 ps at FF.
 
 Tile port budgets
 =================

@@ -167,7 +167,9 @@ edges, each against the outcome that the interface specification gives
        ``scan_en`` shifts nothing, so only the routed netlist shows the
        window: on run 009's netlist, with the monitors on, the run failed at
        cycle 476 (``rsp_valid`` with no packet pending, data from the shifted
-       flops); with the monitors off in the window it passes there.
+       flops); with the monitors off in the window it passes there. A copy
+       of the bench with the reset after the shift left out fails on the
+       RTL (cycle 4505, no answer: the monitors stay off).
    * - ready_disable
      - A disable taking effect 64 to 72 edges after an enable, with STATUS
        read after each. On the RTL of commit 3d6c84f it failed at 67, 68
