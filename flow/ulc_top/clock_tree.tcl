@@ -380,7 +380,22 @@ update_arrivals
 # and the leaf trim can't move one register alone. A port register more than
 # 12 ps early takes a BUFx4 ahead of its clock pin for each 18 ps. One more
 # than 12 ps late that no clock gate drives moves to the nearest free leaf
-# within 40 um whose registers are clocked near the median.
+# within 40 um whose registers are clocked near the median, or else is
+# placed beside such a leaf (below).
+#
+# The top's chains are put in clock leaf order first, since the order picks
+# new chain ends: in run 010's first tree the reorder ran after this pass,
+# and a new chain end beside the SRAM stayed 118 ps after the mean at SS.
+# The variable is then cleared, so that the flow's tree stage does not
+# order the chains again.
+if {[info exists ::env(SCAN_REORDER)]} {
+  source flow/scripts/scan_reorder.tcl
+  unset ::env(SCAN_REORDER)
+  detailed_placement
+  update_arrivals
+  set port_registers [get_pins [lsearch -all -inline -not -glob [port_register_pins] u_tile_*]]
+}
+
 proc behind_gate {pin} {
   set net [get_nets -of_objects $pin]
   while 1 {
@@ -434,6 +449,7 @@ dict for {name arrival} $arrivals {
 }
 
 set moved 0
+set stranded {}
 foreach pin $late {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
@@ -452,9 +468,49 @@ foreach pin $late {
     $iterm disconnect
     $iterm connect $target
     incr moved
+  } else {
+    lappend stranded $pin
   }
 }
-puts [format "port register outliers: median %.1f ps at SS, %d delayed, %d moved" $median $delayed $moved]
+
+# A late port register with no such leaf near it, as near the SRAM where
+# every leaf comes late, moves itself: it is placed beside the driver of the
+# nearest free leaf whose registers are clocked near the median, and joins
+# that leaf; the repairs after the tree then time its longer data wires. In
+# run 010's first tree a chain end beside the SRAM hung three split levels
+# below its branch, 118 ps after the mean at SS. Taps from that branch's
+# own ancestors cost 70 to 95 ps of wire and buffer and left it 37 to 45 ps
+# late, and no clock buffer within 40 um had an input early enough.
+set tapped 0
+foreach pin $stranded {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  dict for {leaf_name leaf} $free_leaves {
+    lassign $leaf net leaf_arrival leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {abs($leaf_arrival - $median) < 6.0 && ($best eq "" || $distance < $best_distance)} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts [format "port register %s: no free leaf near the median" $name]
+    continue
+  }
+  lassign $best net leaf_arrival leaf_x leaf_y
+  [$iterm getInst] setLocation $leaf_x $leaf_y
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $net]
+  detailed_placement
+  update_arrivals
+  puts [format "port register %s moved %.1f um to leaf %s: %+.1f ps from the median at SS, %+.1f before" \
+    $name [ord::dbu_to_microns $best_distance] [get_full_name $net] \
+    [expr {[dict get [clock_arrival $pin] ss] - $median}] [expr {[dict get $arrivals $name] - $median}]]
+  incr tapped
+}
+puts [format "port register outliers: median %.1f ps at SS, %d delayed, %d moved to a leaf, %d moved with their register" $median $delayed $moved $tapped]
 detailed_placement
 update_arrivals
 
