@@ -49,16 +49,18 @@ ulc_top_PLACE_DENSITY = 0.55
 # there aim 30% under it, since extraction read long nets' wire capacitance
 # 25 to 35% above the global route's estimate on the first routed top. The
 # tiles' view reads hold from their longest paths, so the repairs give the
-# tiles' arcs early derates of 0.86 on delays and 1.3 on checks
-# (flow/scripts/block_hold_derates.tcl), first fitted to flat timing of the
-# first routed top. make view-hold-error, over every pin of run 007's tile
-# against its views written without output loads, asks for at most 0.917
-# (FF) and 0.910 (SS) on delays and at least 1.19 (FF) and 1.24 (SS) on
-# checks without the tile's own uncertainty, so both derates hold with
-# margin: about 5% of a 160 to 280 ps clock-to-output on delays.
+# tiles' arcs early derates of 0.90 on delays and 1.3 on checks
+# (flow/scripts/block_hold_derates.tcl). make view-hold-error, over every
+# pin of run 007's tile against its views written without output loads,
+# asks for at most 0.917 (FF) and 0.910 (SS) on delays and at least 1.19
+# (FF) and 1.24 (SS) on checks without the tile's own uncertainty. The
+# 0.86 was fitted on the first routed top's four endpoints, with views that
+# counted the output load twice; with it and the load-free views, run 010's
+# first tree took 7,203 hold buffers at the tree step (4,103 on run 009's
+# placement and views) and its global route ended at -5 ps of setup.
 ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" CLOCK_TREE_TCL=flow/ulc_top/clock_tree.tcl \
   CTS_ARGS="-sink_clustering_max_diameter 40 -sink_clustering_size 20 -balance_levels -dont_use_dummy_load" \
-  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320 SLEW_MARGIN=30 BLOCK_HOLD_DERATE="u_tile_* 0.86 1.3"
+  SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320 SLEW_MARGIN=30 BLOCK_HOLD_DERATE="u_tile_* 0.90 1.3"
 
 # SCAN
 ulc_top_SCAN_FIRST = 16
