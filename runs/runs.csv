@@ -23,3 +23,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-22,ulc_top,6_2_global_route,39.0,0,12.0,0,,,clock tree by script (root at the pin; H to the tiles; register tree delayed to the tiles registers); mean clock arrival 485.8 ps at SS against 637.1; 2967+574 hold buffers against 5331+1067; port registers 131.5 ps apart at SS (two scan-chain ends); 30% slew margin
 009,2026-12-22,ulc_top,6_2_global_route,32.7,0,12.0,0,,,RTL of 21166ca and flow of 9e8ec52; port registers 34.5 ps off their mean at SS (46.7 ps apart) on global-route estimates; 3643+634 hold buffers; 32 clock pins over 60 ps at SS (worst 100.6 on a weight-bus gated leaf)
 009,2026-12-23,ulc_top,6_final,65.3,0,-8.9,0,,5286,sign-off (all but drc) FAIL: port skew 23.4 ps, drop 0.913% and slew pass; clock slew 69.3 ps at TT on 2 pins; hold -8.9 ps at FF on ant_data inputs; gatesim scan_traffic; levels
+010,2026-12-23,ulc_tile,6_final,26.8,0,8.2,0,0,3011,make signoff in a fresh clone at 12 threads; flow reads the SDC after the wire estimate; views without output loads; SIGNOFF PASS and release run PASS
+010,2026-12-23,ulc_top,6_2_global_route,-8.6,-8.6,11.8,0,,,far-register pass and chains ordered before the port-register outliers; a late chain end placed beside a leaf near the median; tiles' early delay derate 0.90; 6718+451 hold buffers
+010,2026-12-23,ulc_top,6_final,-20.1,-20.1,-10.3,0,0,5567,make signoff at c8930bc: SIGNOFF FAIL on slack alone (setup 1 endpoint at SS; hold 14 endpoints at FF); port skew 36.7 ps and clock slew 49.1 ps pass; drc passes; flat timing fails on the same paths and -0.3 ps out of a tile
