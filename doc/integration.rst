@@ -9,23 +9,24 @@ for each carrier, each with its own front end abutting its south edge. The
 block holds 16 hardened ``ulc_tile`` copies and one ``fakeram7_2048x39``
 index SRAM, whose kit views are typical only and whose layout is empty.
 
-The block is not signed off. The whole sign-off run of the top in run 007
-ended SIGNOFF FAIL, with three classes open in ``signoff/pending``: ``ir``
-(VSS drop over the top's share), ``clocks`` (skew at the port registers and
-clock slew at TT) and ``electrical`` (five pins over the slew limit at SS).
-The tile passed its own run. Every figure below is from run 007 unless
-another run is named, and the closure work on the top's clock tree, repairs
-and grid will change the figures of this document. Timing figures of the top
-rest on the tile's Liberty view and on the SRAM's typical-only view, and
-power and drop figures on the SRAM's power estimate, so all of them are
-estimates.
+The block is not signed off. In run 010 (``make signoff`` at commit
+c8930bc) the whole sign-off run of the top ended SIGNOFF FAIL on ``slack``
+alone: setup misses by 20.1 ps at SS on one endpoint and hold by up to
+10.3 ps at FF on 14 endpoints, all inside the block (``signoff/pending``).
+Every other check of the top passed, and the tile passed its own run and its
+release run. Every figure below is from run 010 unless another run is
+named, and the fix of the two timing misses will move the clock and timing
+figures. Timing figures of the top rest on the tile's Liberty view and on
+the SRAM's typical-only view, and power and drop figures on the SRAM's power
+estimate, so all of them are estimates.
 
 Deliverables
 ============
 
 ``make handoff`` writes one folder a level, ``build/handoff/ulc_top`` and
 ``build/handoff/ulc_tile``, and fails when a file is missing or empty. Each
-folder has a ``manifest.sha256`` of its files.
+folder has a ``manifest.sha256`` of its files. In the clone of run 010 it
+wrote both folders, 11 files each, from that run's databases.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,8 @@ folder has a ``manifest.sha256`` of its files.
 
 The kit has one OpenRCX rule file with a single model, so the three SPEF
 files carry the same values and the corners differ only in their cell
-libraries. They equal sign-off's own extraction of run 007 at both levels.
+libraries. They equalled sign-off's own extraction of run 007 at both
+levels; those of run 010 were not compared.
 
 The netlist of ``ulc_top`` instantiates ``ulc_tile`` 16 times and the SRAM
 once, without their contents. Timing the top flat needs the tile's netlist
@@ -69,7 +71,7 @@ included. The chip's own constraints do not need it.
 Outline and placement
 =====================
 
-.. list-table:: Outline and pins (LEF of run 007)
+.. list-table:: Outline and pins (LEF of run 010, the same as run 007's)
    :header-rows: 1
    :widths: 35 65
 
@@ -93,7 +95,7 @@ Outline and placement
 The pin order is frozen with the outline. From west to east, with the bits
 of a bus from bit 0 in the west:
 
-.. list-table:: South-edge pin groups (LEF of run 007)
+.. list-table:: South-edge pin groups (LEF of run 010)
    :header-rows: 1
    :widths: 34 12 27 27
 
@@ -174,9 +176,11 @@ Power
 =====
 
 The block's supply enters only from micro-bumps above it, on its M9
-straps, and sign-off feeds it there alone. The mesh, as built in run 007:
+straps, and sign-off feeds it there alone. The mesh, as
+``flow/ulc_top/pdn.tcl`` builds it (read from the database of run 007; the
+script has not changed since):
 
-.. list-table:: Supply mesh of the top (database of run 007)
+.. list-table:: Supply mesh of the top
    :header-rows: 1
    :widths: 12 16 16 22 34
 
@@ -237,7 +241,7 @@ no bump pads and no Pad-layer vias, which the chip adds.
      - each rail's M9 straps under its pads, 3 a bump, 108 a rail
 
 Power on the workload run (the full-rate bench run at 943 ps), at TT and
-0.7 V, as sign-off counts it in run 007 (estimate):
+0.7 V, as sign-off counts it in run 010 (estimate):
 
 .. list-table::
    :header-rows: 1
@@ -246,20 +250,20 @@ Power on the workload run (the full-rate bench run at 943 ps), at TT and
    * - part
      - power (mW)
      - current, each rail (mA)
-   * - 16 tiles, 9.258 mW each from the tile's own run
+   * - 16 tiles, 9.253 mW each from the tile's own run
      - 148.1
-     - 211.6
+     - 211.5
    * - SRAM, 2.98 mW from its Liberty and the 3 mW estimate added
      - 6.0
      - 8.5
-   * - top's own cells (4.1 mW of it in the clock)
-     - 21.6
-     - 30.8
+   * - top's own cells (4.6 mW of it in the clock)
+     - 22.9
+     - 32.8
    * - whole block
-     - 175.7
-     - 251.0
+     - 177.0
+     - 252.8
 
-VDD and VSS carry the same 251 mA, about 7 mA a bump on average. Sign-off
+VDD and VSS carry the same 253 mA, about 7 mA a bump on average. Sign-off
 adds the 3 mW estimate to what the SRAM's Liberty states, so the SRAM
 counts about 6 mW.
 
@@ -269,7 +273,7 @@ at 0.7 V). Sign-off computes it with ideal supplies at the feed points, so
 any drop in the bumps, the package and the chip's grid above them comes on
 top of these figures.
 
-.. list-table:: Static drop at TT on the workload (run 007, estimate)
+.. list-table:: Static drop at TT on the workload (run 010, estimate)
    :header-rows: 1
    :widths: 16 10 22 22 30
 
@@ -281,13 +285,13 @@ top of these figures.
    * - top
      - VDD
      - 1.5% (10.5 mV)
-     - 0.905% (6.33 mV)
+     - 0.908% (6.35 mV)
      - in ``u_tile_p1_c7`` at (317.76, 283.398) um
    * - top
      - VSS
      - 1.5% (10.5 mV)
-     - 1.559% (10.9 mV), over
-     - ``input5683`` at (179.307, 0.27) um, under the pins
+     - 0.914% (6.40 mV)
+     - in ``u_tile_p1_c5`` at (317.952, 123.75) um
    * - tile
      - VDD
      - 0.5% (3.5 mV)
@@ -296,11 +300,13 @@ top of these figures.
    * - tile
      - VSS
      - 0.5% (3.5 mV)
-     - 0.134% (0.94 mV)
+     - 0.136% (0.95 mV)
      - clock leaf buffer at its east edge
 
-The worst figures of the two levels add to 1.738%, within 2%, but the top
-misses its own share on VSS, which is the open ``ir`` item.
+The worst figures of the two levels add to 1.093% (``make ir-sum``), within 2%, and each
+level is within its own share. Since run 009 the first row of the top
+holds no cells under the pins, whose VSS rail had no via to the trimmed M5
+straps there.
 
 Clock
 =====
@@ -312,11 +318,11 @@ whose sinks are the top's registers, the 16 tiles' ``clk`` pins and the
 SRAM's clock pin. There is no clock divider, gate or second clock at the
 boundary.
 
-The top's tree is being rebuilt to close the port skew and clock slew
-items, so every figure in this table will change. It is the only place in
-these notes that holds them.
+The top's tree is built by its own script (Jalori-ULC specification,
+section Clocking). The fix of the two timing misses inside the block may
+move these figures.
 
-.. list-table:: Clock figures of run 007, arrivals in ps after the edge at the ``clk`` pin
+.. list-table:: Clock figures of run 010, arrivals in ps after the edge at the ``clk`` pin
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -325,41 +331,41 @@ these notes that holds them.
      - TT
      - FF
    * - mean arrival at the top's registers
-     - 582.1
-     - 431.6
-     - 347.3
+     - 455.7
+     - 346.8
+     - 284.3
    * - earliest and latest top register
-     - 511.6, 635.7
-     - 380.2, 480.8
-     - 306.4, 393.2
+     - 353.4, 658.1
+     - 268.7, 517.3
+     - 220.2, 435.0
    * - skew over the top's registers
-     - 124.1
-     - 100.6
-     - 86.8
+     - 304.7
+     - 248.6
+     - 214.8
    * - port register furthest from the mean (limit 47.15)
-     - 70.4
-     - 51.4
-     - 40.9
+     - 36.7
+     - 27.5
+     - 21.4
    * - tiles' registers, earliest and latest (flat timing)
-     - 490.5, 615.5
+     - 410.2, 454.9
      - not run
-     - 299.7, 380.4
-   * - SRAM clock pin (flow's final report)
-     - 690.4
-     - not reported
-     - not reported
+     - 259.9, 292.6
    * - clock tree path in the Liberty view, min and max (rise)
-     - 246.7, 593.4
-     - 195.6, 457.7
-     - 165.2, 380.7
+     - 336.7, 653.3
+     - 256.8, 514.4
+     - 211.4, 433.4
    * - ``clk`` pin capacitance in the Liberty view (fF)
-     - 19.13
-     - 19.32
-     - 19.59
+     - 2.39
+     - 2.57
+     - 2.85
    * - worst clock pin slew (limit 60 at TT)
      - not judged
-     - 157.1, 27 of 6,366 pins over
+     - 49.1, none over
      - not judged
+
+The clock pin drives one ``BUFx24`` beside it, so its capacitance is that
+buffer's input and a few microns of wire (about 19 fF in run 007, when the
+builder's root stood at the registers' centre).
 
 The same arrivals hold in mode shift, since the tree is the same.
 
@@ -389,7 +395,7 @@ buffers to the enable of the ingress data clock gate), and
 are these, each counted from the mean arrival (section Clock) with a
 minimum of 0:
 
-.. list-table:: Port budgets and slack (sign-off of run 007, on the tile's view, estimate)
+.. list-table:: Port budgets and slack (sign-off of run 010, on the tile's view, estimate)
    :header-rows: 1
    :widths: 38 8 14 20 20
 
@@ -401,58 +407,58 @@ minimum of 0:
    * - ``ant_valid``, ``ant_data``, ``ant_sym``, ``ant_prb``
      - in
      - 330
-     - +34.6 (``ant_valid``)
-     - +12.8
+     - +102.9 (``ant_valid``)
+     - +13.2
    * - ``ant_ready``
      - out
      - 330
-     - +372.2
-     - +81.3
+     - +377.1
+     - +95.1
    * - ``beam_ready``
      - in
      - 330
-     - +47.8
-     - +18.7
+     - +155.1
+     - +16.2
    * - ``beam_valid``, ``beam_data``, ``beam_sym``, ``beam_prb``
      - out
      - 330
-     - +357.2
-     - +57.0
+     - +390.1
+     - +58.3
    * - ``cfg_valid``, ``cfg_data``, ``cfg_last``
      - in
      - 470
-     - +172.1
-     - +9.8
+     - +167.0
+     - +12.4
    * - ``cfg_ready``
      - out
      - 470
-     - +203.5
-     - +103.2
+     - +203.3
+     - +106.3
    * - ``rsp_ready``
      - in
      - 470
-     - +113.9
-     - +34.3
+     - +158.9
+     - +17.1
    * - ``rsp_valid``, ``rsp_data``, ``rsp_last``
      - out
      - 470
-     - +118.7
-     - +93.5
+     - +165.6
+     - +95.6
    * - ``rst_n``
      - in
      - 470
-     - +123.1
-     - +10.6
+     - +156.8
+     - +12.2
    * - ``scan_in``
      - in
      - 330
-     - +159.6
-     - +11.8
+     - +109.9
+     - +21.5
    * - ``scan_out``
      - out
      - 330
-     - +119.6
-     - +75.2
+     - +110.6
+     - +75.5
    * - ``scan_en``
      - in
      - 330
@@ -460,7 +466,8 @@ minimum of 0:
      - not timed
 
 The antenna and beam budgets are tight because the front end abuts the
-block, and ``ant_valid`` has the block's smallest setup margin. The
+block, and ``ant_valid`` has the smallest setup margin of the block's
+inputs. The
 configuration budgets are wider because the C-plane parser sits across the
 die. ``scan_en`` is a constant in both modes, so no path from it is timed
 and the Liberty view has no arc on it.
@@ -468,9 +475,8 @@ and the Liberty view has no arc on it.
 The constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every
 output with 10 fF. The Liberty views were written without the driving cell,
 so the chip's own drivers apply, and their output arcs cover loads from
-1.44 to 92.16 fF. Five long nets of the weight bus inside the top are over
-the kit's 320 ps slew at SS (worst 364.4 ps), which is the open
-``electrical`` item. No port is among them.
+1.44 to 92.16 fF. No pin of the top is over the kit's 320 ps slew at any
+corner; the worst is 306.1 ps at SS, inside the top.
 
 Reset
 =====
@@ -514,7 +520,7 @@ earliest events are:
    * - first subcarrier admitted (PRB 0's weights prepared)
      - edge W + 73
    * - its last beam transferred, with ``beam_ready`` high
-     - at most 24 cycles after its admission (23 in the bench, run 007)
+     - at most 24 cycles after its admission (23 in the bench)
 
 Each stream during and after the reset:
 
@@ -552,9 +558,9 @@ The block has 20 chains with full scan, and mode shift runs ``clk`` at
 through the four chains of tile k, ``u_tile_p{pol}_c{col}`` with
 k = 8 pol + col, to ``scan_out[k]``. Chains 16 to 19 hold the top's own
 flops. The lengths are those that the scan shift simulation traced in the
-final netlist of run 007:
+final netlist of run 010 (the same as run 007):
 
-.. list-table:: Chains (final netlist of run 007)
+.. list-table:: Chains (final netlist of run 010)
    :header-rows: 1
    :widths: 20 25 55
 
@@ -623,7 +629,7 @@ pin plan needs the top placed and routed again.
 Not run
 =======
 
-These were not run or not checked for run 007, and nothing above covers
+These were not run or not checked for run 010, and nothing above covers
 them:
 
 - ATPG. There are no patterns and no capture simulation, and fault
@@ -637,9 +643,10 @@ them:
   ground capacitance, and no noise analysis was run.
 - Separate RC corners. The kit has one rule set, so SS and FF differ only
   in the cells.
-- DRC on the whole top. The deck ran on 238 of 1,188 windows, and 328,766
-  markers in 16 rules that stock blocks also break were not judged. The
-  tile ran on 36 of 64 windows.
+- DRC on the whole top. The deck ran on 238 of 1,188 windows, and 332,262
+  markers in 18 rules that stock blocks also break were not judged. The
+  tile ran on 36 of 64 windows, with 14,250 markers in 11 such rules not
+  judged.
 - LVS with devices. The kit has no LVS deck, so the GDS's metal and vias
   were traced to the cells' pins, the tiles were traced to their pins only,
   and the SRAM was taken as its LEF pins.

@@ -626,20 +626,37 @@ were clocked at 614 to 694 ps at SS (run 007). The tree now has four parts:
   and 84 um on one of them, and their routed wire read 69.3 ps of clock
   slew at TT against the 60 ps limit (58.0 ps on the other). No other leaf
   that drives registers reached 48 um there, and on run 009's placement the
-  pass finds these two nets alone.
+  pass finds these two nets alone. On run 010's placement it also finds the
+  buffers it adds itself, where their registers still lie more than 55 um
+  away, so a far group gets a short chain of buffers.
+- Chains 16 to 19 are then put in clock leaf order (below), since the order
+  picks the chain ends, and chain ends are port registers.
+- Port registers still off the median are mended one by one: one more than
+  12 ps early takes a ``BUFx4`` ahead of its clock pin for each 18 ps; one
+  more than 12 ps late that no clock gate drives joins the nearest free
+  leaf within 40 um whose registers are clocked within 6 ps of the median,
+  or, with no such leaf, is placed beside the nearest such leaf and joins
+  it. On run 010's first tree the order ran after this step, and a new
+  chain end beside the SRAM, where every leaf comes late, stayed 118 ps
+  after the mean at SS. Taps from its branch's own ancestors left it 37 to
+  49 ps late, since their wires ran 80 um and more; moved 88 um beside a
+  leaf near the median, it lands 2.5 ps before the median.
 
 The SRAM's clock pin is taken off the clock before the tree is built and
 hung afterwards on the leaf net of the nearest register, since the builder
 would otherwise clock it with the tiles. Chains 16 to 19 are put in clock
-leaf order once the tree stands (the flops of one leaf net stay together,
-and the leaves follow their flops' mean position in the placed chain).
+leaf order ahead of the port-register outliers (the flops of one leaf net
+stay together, and the leaves follow their flops' mean position in the
+placed chain).
 Without it, 1,477 scan inputs missed hold before repair, and 122 with it.
 The repairs then run in a session of their own on the tree's database.
 
 Hold repair may still add buffers up to 30% of the cells. The tree of
 run 008 needed 2,967 hold buffers at the tree step, against 5,331 on the
-builder's tree of run 007, so the allowance can come down once a routed run
-confirms the count at global route.
+builder's tree of run 007. Run 010 needed 6,718 at the tree step and 451
+at global route, 20% of its 35,539 placed cells, since its registers spread
+over 305 ps at SS; the allowance stays until the split passes keep the
+tree's levels balanced.
 
 The arrivals that the top's run records give are those of the top's own
 registers and of the tiles' pins. Flat timing (section Sign-off) shows the

@@ -635,6 +635,11 @@ shows it:
   routing limits (top signal layer M7, supply up to M9) read the layout.
 - The scan simulation shifts only. Capture through the functional logic is
   not simulated, and there are no ATPG patterns.
+- The bench's port monitors are off from a shift until the next reset, as
+  the interface specification gives the ports no meaning there. A fault
+  whose only sign lies in that window, such as a port that drives a value
+  while ``scan_en`` is high, is not seen; the end of the run fails only if
+  no reset followed the shift.
 
 Edges that the interface now fixes
 ==================================
