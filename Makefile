@@ -48,6 +48,14 @@ CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 SETUP_MARGIN = 10
 HOLD_MARGIN = 12
 
+# ECO ON THE ROUTED DATABASE
+# A level whose LEVEL_ECO is 1 (ulc_top_ECO) passes its routed database through the ECO
+# stage, with its margins in ps on the extracted wires and its rounds of
+# repair and routing. At 0 the stage repairs only what sign-off would fail.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_ROUNDS ?= 2
+
 VIEW_STAGES = 2_floorplan.odb 3_pdn.odb 5_repair.odb 6_final.odb
 
 # Runs a stage with its log and its wall time beside the result: $(call run,LEVEL,STAGE,COMMAND)
@@ -76,6 +84,10 @@ $(1)_ENV = LEVEL=$(1) LEVEL_BUILD=build/$(1) LEVEL_DIR=flow/$(1) \
   MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS_SS="$$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_FF="$$($(1)_MACRO_LIBS_FF)" \
   MIN_ROUTING_LAYER=$$($(1)_MIN_LAYER) MAX_ROUTING_LAYER=$$($(1)_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$$($(1)_MIN_CLOCK_LAYER) \
   PLACE_DENSITY=$$($(1)_PLACE_DENSITY) SCAN_FIRST=$$($(1)_SCAN_FIRST) SCAN_CHAINS=$$($(1)_SCAN_CHAINS)
+
+$(1)_ECO_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
+$(1)_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+$(1)_ECO_ROUNDS ?= $(ECO_ROUNDS)
 
 build/$(1)/synth.vars: FORCE
 	$$(call settings,$$@,LANES=$(LANES) BOOTH=$(SYNTH_BOOTH) ABC=$(SYNTH_ABC_SCRIPT) RTL=$$($(1)_RTL) BLACKBOXES=$$($(1)_BLACKBOXES) FLATTEN=$$($(1)_FLATTEN) PERIOD=$$($(1)_PERIOD))
@@ -123,11 +135,24 @@ build/$(1)/6_2_global_route.odb: build/$(1)/6_1_cts.odb flow/scripts/global_rout
 build/$(1)/6_3_detail_route.odb: build/$(1)/6_2_global_route.odb flow/scripts/detail_route.tcl
 	$$(call run,$(1),6_3_detail_route,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/detail_route.tcl)
 
+# The ECO stage extracts the routed layout and repairs what is short of the
+# level's ECO margins on the extracted wires (flow/scripts/eco.tcl); where
+# nothing is short, it writes the routed database unchanged.
+build/$(1)/eco.vars: FORCE
+	$$(call settings,$$@,ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS))
+
+build/$(1)/6_4_eco.odb: build/$(1)/6_3_detail_route.odb build/$(1)/eco.vars flow/scripts/eco.sh flow/scripts/eco.tcl \
+  flow/scripts/scan_paths.tcl flow/scripts/block_hold_derates.tcl
+	$$(call run,$(1),6_4_eco,$$($(1)_ENV) $$($(1)_BACKEND_ENV) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) flow/scripts/eco.sh $$(OPENROAD))
+
 # The database and DEF are written before extraction, which drops the
 # router's patches. The netlist and SPEF come from the same session.
-build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_3_detail_route.odb \
+$(1)_FINAL_INPUT = build/$(1)/$$(if $$(filter 1,$$($(1)_ECO)),6_4_eco.odb,6_3_detail_route.odb)
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: $$($(1)_FINAL_INPUT) \
   flow/scripts/final.tcl flow/scripts/port_clocks.tcl flow/scripts/clock_arrival.tcl
-	$$(call run,$(1),6_final,$$($(1)_ENV) $$($(1)_BACKEND_ENV) $$(OPENROAD) flow/scripts/final.tcl)
+	$$(call run,$(1),6_final,$$($(1)_ENV) $$($(1)_BACKEND_ENV) FINAL_INPUT=$$($(1)_FINAL_INPUT) $$(OPENROAD) flow/scripts/final.tcl)
 
 # Hardened blocks come in from their own GDS. The SRAM has no layout in the
 # kit, so its cell is allowed to stay empty, as the kit's own flow does.
@@ -173,6 +198,7 @@ repair-$(1): build/$(1)/5_repair.odb
 cts-$(1): build/$(1)/6_1_cts.odb
 global-route-$(1): build/$(1)/6_2_global_route.odb
 detail-route-$(1): build/$(1)/6_3_detail_route.odb
+eco-$(1): build/$(1)/6_4_eco.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 picture-$(1): runs/$(1)_layout.png
@@ -199,7 +225,7 @@ clean-$(1):
 	rm -rf build/$(1)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) repair-$(1) cts-$(1) global-route-$(1) detail-route-$(1) \
-  final-$(1) gds-$(1) picture-$(1) views-$(1) handoff-$(1) ci-$(1) tcl-$(1) clean-$(1)
+  eco-$(1) final-$(1) gds-$(1) picture-$(1) views-$(1) handoff-$(1) ci-$(1) tcl-$(1) clean-$(1)
 endef
 
 # TILE

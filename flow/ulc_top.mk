@@ -62,6 +62,17 @@ ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" CLOCK_TREE_TCL=flow/ulc_to
   CTS_ARGS="-sink_clustering_max_diameter 40 -sink_clustering_size 20 -balance_levels -dont_use_dummy_load" \
   SCAN_REORDER=1 HOLD_BUFFER_PERCENT=30 PIN_MAX_TRANSITION=320 SLEW_MARGIN=30 BLOCK_HOLD_DERATE="u_tile_* 0.90 1.3"
 
+# ECO
+# The routed top is repaired to 10 ps of setup at SS and 10 ps of hold at FF
+# on its extracted wires, with the tiles' early derates. On run 010's routed
+# top this read the path of flat timing's one miss out of a tile
+# (u_tile_p1_c7 psum_im[23] to u_tree_p1.column_im[23]) 4.1 ps better than
+# flat timing did, so 10 ps there leaves flat timing about 5 ps, as the
+# tile's own repairs leave inside it; 169 endpoints were short of it.
+ulc_top_ECO = 1
+ulc_top_ECO_SETUP_MARGIN = 10
+ulc_top_ECO_HOLD_MARGIN = 10
+
 # SCAN
 ulc_top_SCAN_FIRST = 16
 ulc_top_SCAN_CHAINS = 4

@@ -1,5 +1,5 @@
 source flow/scripts/corners.tcl
-read_db $::env(LEVEL_BUILD)/6_3_detail_route.odb
+read_db $::env(FINAL_INPUT)
 set report $::env(LEVEL_BUILD)/6_final
 
 # FILL

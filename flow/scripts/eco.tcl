@@ -1,0 +1,203 @@
+source flow/scripts/corners.tcl
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(FLOW_DONT_USE)
+set report $::env(LEVEL_BUILD)/6_4_eco.round$::env(ECO_ROUND)
+set block [ord::get_db_block]
+
+# ONE SESSION OF AN ECO ROUND (run by flow/scripts/eco.sh)
+# check: the routed layout is extracted as the final step extracts it, whose
+# slack equals sign-off's, and timed with the SDC read on the extracted
+# wires, the shift paths released and the hardened blocks' early derates, as
+# at global route. The endpoints short of ECO_SETUP_MARGIN at SS or of
+# ECO_HOLD_MARGIN at FF, and the pins over a slew or capacitance limit, are
+# counted into ECO_STATUS.
+# repair: the same database and that SPEF are read again in a new session,
+# since extraction drops the router's patches from the wires in memory and
+# the router would then see every net as broken. The repairs run on the
+# extracted wires, only new and resized cells are legalised, the nets whose
+# pins changed lose their wires and guides and are routed again, and the
+# result is written to ECO_OUT.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
+
+proc read_timing {spef} {
+  # Nets that a repair changes lose their extracted values and are estimated
+  # from placement, so the estimate is made first and the SPEF read over it.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  source flow/scripts/scan_paths.tcl
+  source flow/scripts/block_hold_derates.tcl
+  if {[info exists ::env(PIN_MAX_TRANSITION)]} {
+    set_max_transition $::env(PIN_MAX_TRANSITION) [current_design]
+  }
+}
+
+# Endpoints short of a margin, and pins over an electrical limit.
+proc shortfalls {setup_margin hold_margin} {
+  set setup 0
+  set hold 0
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set max [get_property $pin slack_max]
+    set min [get_property $pin slack_min]
+    if {$max ne "" && $max < $setup_margin} {
+      incr setup
+    }
+    if {$min ne "" && $min < $hold_margin} {
+      incr hold
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "ECO shortfalls: %d endpoints under %.1f ps of setup, %d under %.1f ps of hold, %d slew and %d capacitance violations; worst setup %.1f ps, worst hold %.1f ps" \
+    $setup $setup_margin $hold $hold_margin $slew $cap [worst_slack -max] [worst_slack -min]]
+  return [expr {$setup + $hold + $slew + $cap}]
+}
+
+# Master and location of every instance, and the pins of every signal net,
+# to find what a repair changed.
+proc instance_signatures {block} {
+  set signatures {}
+  foreach inst [$block getInsts] {
+    dict set signatures [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $signatures
+}
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation],[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+if {$::env(ECO_PHASE) eq "check"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  read_timing $::env(ECO_SPEF)
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  set short [shortfalls $setup_margin $hold_margin]
+  set status [open $::env(ECO_STATUS) w]
+  puts $status $short
+  close $status
+  exit
+}
+if {$::env(ECO_PHASE) ne "repair"} {
+  error "ECO_PHASE must be check or repair, not $::env(ECO_PHASE)"
+}
+read_timing $::env(ECO_SPEF)
+set round $::env(ECO_ROUND)
+set insts_before [instance_signatures $block]
+set nets_before [net_signatures $block]
+
+# REPAIRS
+# The resizer's buffering moves would rebuild nets from global routes that a
+# routed database does not hold (RSZ-0074), so setup is repaired by sizing
+# and pin swaps alone; hold buffers are inserted as usual.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers -verbose
+
+# LEGALISATION OF NEW AND RESIZED CELLS
+# Unchanged cells are locked, so only new and resized cells move. These keep
+# two sites clear on each side: the router keeps the pin access of unchanged
+# cells from the first route, and on run 010's top a new hold buffer that
+# abutted a register left its scan-enable pin with no access point
+# (DRT-1231) once the router ripped up that pin's untouched net.
+set locked {}
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $insts_before $name] &&
+      [dict get $insts_before $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend placed $inst
+  }
+}
+foreach inst $placed {
+  dpl::set_padding_inst $inst 2 2
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $report.placement.rpt
+
+# WIRES OF CHANGED NETS
+set nets_after [net_signatures $block]
+set changed 0
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+set moved 0
+dict for {name signature} [instance_signatures $block] {
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $signature} {
+    incr moved
+  }
+}
+puts "ECO round $round: $moved instances new, moved or resized, $changed nets routed again"
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
+# The database keeps the first global route's guides on every net, and the
+# detailed router routes each net that has guides again, over its own wires
+# (all 36,936 nets of run 010's top in a first try). Only the changed nets
+# keep theirs.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
+    $net clearGuides
+  } elseif {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts "ECO round $round: $guided of $changed changed nets have guides"
+
+# DETAILED ROUTE
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Router violations: $violations"
+if {$violations > 0} {
+  write_db $report.failed.odb
+  error "detailed route of the ECO left $violations violations, see $report.drc.rpt"
+}
+if {![design_is_routed]} {
+  error "detailed route of the ECO left unrouted nets"
+}
+report_design_area
+write_db $::env(ECO_OUT)
