@@ -1,9 +1,14 @@
 #!/bin/bash
 # ECO rounds on the routed database (flow/scripts/eco.tcl). Each round
 # extracts and times the current database in one session and, where anything
-# is short of the ECO margins, repairs and routes it in a second. After the
-# last round the result is checked once more, and the newest database
-# becomes 6_4_eco.odb, unchanged where nothing was short.
+# is short of the ECO margins, repairs and routes it in a second. Where the
+# router stops on a pin without an access point (DRT-1231), the repair
+# session runs again with that pin's net routed anew too, up to three tries.
+# A repair session that still fails leaves the database of its round's check
+# in place, and the log says so (REPAIR FAILED); sign-off then judges that
+# database.
+# After the last round the result is checked once more, and the newest
+# database becomes 6_4_eco.odb, unchanged where nothing was short.
 # Usage: eco.sh OPENROAD-COMMAND, with the level's environment and
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_ROUNDS set.
 set -euo pipefail
@@ -28,8 +33,29 @@ for round in $(seq 1 $((ECO_ROUNDS + 1))); do
     break
   fi
   echo "ECO round $round: repair $short shortfalls"
-  ECO_PHASE=repair ECO_ROUND=$round ECO_DB=$db ECO_SPEF=$build/6_4_eco.round$round.spef \
-    ECO_OUT=$build/6_4_eco.round$round.odb "$@" flow/scripts/eco.tcl
+  pins=""
+  failed=0
+  for try in 1 2 3; do
+    log=$build/6_4_eco.round$round.try$try.log
+    status=0
+    ECO_PHASE=repair ECO_ROUND=$round ECO_DB=$db ECO_SPEF=$build/6_4_eco.round$round.spef \
+      ECO_OUT=$build/6_4_eco.round$round.odb ECO_REROUTE_PINS="$pins" "$@" flow/scripts/eco.tcl 2>&1 | tee "$log" || status=$?
+    if ((status == 0)); then
+      break
+    fi
+    new=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
+    if [[ -z $new || $try == 3 ]]; then
+      echo "ECO round $round: REPAIR FAILED on try $try, see $log; the database checked in this round stands"
+      failed=1
+      break
+    fi
+    echo "ECO round $round: try $try stopped on DRT-1231 at $new; trying again with its net routed anew"
+    pins="$pins $new"
+  done
+  if ((failed)); then
+    break
+  fi
   db=$build/6_4_eco.round$round.odb
 done
+echo "ECO result: $db"
 cp "$db" "$build/6_4_eco.odb"

@@ -120,28 +120,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers -verbose
 
 # LEGALISATION OF NEW AND RESIZED CELLS
-# Unchanged cells are locked, so only new and resized cells move. These keep
-# two sites clear on each side: the router keeps the pin access of unchanged
-# cells from the first route, and on run 010's top a new hold buffer that
-# abutted a register left its scan-enable pin with no access point
-# (DRT-1231) once the router ripped up that pin's untouched net.
+# Unchanged cells are locked, so only new and resized cells move.
 set locked {}
-set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[dict exists $insts_before $name] &&
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name] &&
       [dict get $insts_before $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } else {
-    lappend placed $inst
   }
-}
-foreach inst $placed {
-  dpl::set_padding_inst $inst 2 2
 }
 detailed_placement
 foreach inst $locked {
@@ -167,7 +154,28 @@ dict for {name signature} [instance_signatures $block] {
     incr moved
   }
 }
-puts "ECO round $round: $moved instances new, moved or resized, $changed nets routed again"
+# Nets that the router could not reach in an earlier try of this round
+# (DRT-1231 on a pin of an unchanged net beside the changes, seen on run
+# 010's top) lose their wires too and keep their first guides, which still
+# cover their unchanged pins.
+set rerouted {}
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach pin_name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO_REROUTE_PINS names no connected pin: $pin_name"
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $rerouted [$net getName]] < 0} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend rerouted [$net getName]
+    }
+  }
+}
+puts "ECO round $round: $moved instances new, moved or resized, $changed nets routed again, [llength $rerouted] more for pin access"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 
 # The database keeps the first global route's guides on every net, and the
@@ -180,16 +188,21 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name] &&
+      [lsearch -exact $rerouted $name] < 0} {
     $net clearGuides
   } elseif {[llength [$net getGuides]] > 0} {
     incr guided
   }
 }
-puts "ECO round $round: $guided of $changed changed nets have guides"
+puts "ECO round $round: $guided of [expr {$changed + [llength $rerouted]}] nets to route have guides"
 
 # DETAILED ROUTE
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -verbose 1
+# The first route of run 010's top was clean after its sixth iteration, so
+# the ECO's route stops after ECO_ROUTE_ITERATIONS and fails if it is not
+# clean by then.
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 6}]
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 2 -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
 if {$violations > 0} {
