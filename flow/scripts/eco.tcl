@@ -178,30 +178,33 @@ if {[info exists ::env(ECO_REROUTE_PINS)]} {
 puts "ECO round $round: $moved instances new, moved or resized, $changed nets routed again, [llength $rerouted] more for pin access"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 
-# The database keeps the first global route's guides on every net, and the
-# detailed router routes each net that has guides again, over its own wires
-# (all 36,936 nets of run 010's top in a first try). Only the changed nets
-# keep theirs.
-set guided 0
+# Every signal net is routed again from its guides: the first global
+# route's guides for unchanged nets, new ones for the changed nets. On run
+# 010's top a route of the changed nets alone, with the other nets' wires
+# kept and their guides cleared, stalled at 573 to 675 violations from its
+# second iteration on; with every guide kept and the wires in place, the
+# router routed every net again over its own wires.
+set routed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name] &&
-      [lsearch -exact $rerouted $name] < 0} {
-    $net clearGuides
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr guided
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "net [$net getName] has no guides"
+  }
+  incr routed
 }
-puts "ECO round $round: $guided of [expr {$changed + [llength $rerouted]}] nets to route have guides"
+puts "ECO round $round: $routed signal nets routed again from their guides"
 
 # DETAILED ROUTE
-# The first route of run 010's top was clean after its sixth iteration, so
-# the ECO's route stops after ECO_ROUTE_ITERATIONS and fails if it is not
-# clean by then.
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 6}]
+# The first route of run 010's top was clean after its sixth iteration; the
+# ECO's route stops after ECO_ROUTE_ITERATIONS and fails if it is not clean
+# by then.
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 12}]
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 2 -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Router violations: $violations"
