@@ -16,7 +16,12 @@ build=$LEVEL_BUILD
 db=$build/6_3_detail_route.odb
 rm -f "$build"/6_4_eco.round*
 for round in $(seq 1 $((ECO_ROUNDS + 1))); do
-  echo "ECO round $round: check $db"
+  # Each repair routes every net again (about an hour on the top), so the
+  # rounds after the first mend only what sign-off would fail.
+  if ((round > 1)); then
+    export ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
+  fi
+  echo "ECO round $round: check $db, margins $ECO_SETUP_MARGIN ps setup and $ECO_HOLD_MARGIN ps hold"
   ECO_PHASE=check ECO_ROUND=$round ECO_DB=$db ECO_SPEF=$build/6_4_eco.round$round.spef \
     ECO_STATUS=$build/6_4_eco.round$round.status "$@" flow/scripts/eco.tcl
   short=$(cat "$build/6_4_eco.round$round.status")
