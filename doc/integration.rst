@@ -9,7 +9,11 @@ for each carrier, each with its own front end abutting its south edge. The
 block holds 16 hardened ``ulc_tile`` copies and one ``fakeram7_2048x39``
 index SRAM, whose kit views are typical only and whose layout is empty.
 
-The block is not signed off. In run 010 (``make signoff`` at commit
+The block is not signed off. Run 011 (``make signoff`` with the new ECO
+stage on the routed top, record ``runs/011_eco_signoff.rst``) mended every
+hold miss and left setup short by 20.7 ps at SS on two endpoints inside the
+block; its clock, drop and power figures are within 5 ps, 0.001 point and
+0.1 mW of run 010's. The figures below are still those of run 010. In run 010 (``make signoff`` at commit
 c8930bc) the whole sign-off run of the top ended SIGNOFF FAIL on ``slack``
 alone: setup misses by 20.1 ps at SS on one endpoint and hold by up to
 10.3 ps at FF on 14 endpoints, all inside the block (``signoff/pending``).

@@ -707,6 +707,21 @@ delays alone the flow took a register clocked 21 ps later at FF than the
 one sign-off takes. On run 009 the flow therefore repaired input hold into
 the ingress registers to +12 ps while sign-off read -8.9 ps at FF.
 
+The routed top passes through an ECO stage (``flow/scripts/eco.sh`` and
+``eco.tcl``, ``make eco-ulc_top``) before its final step. It extracts the
+routed layout as the final step does, whose slack equals sign-off's, and
+times it with the tiles' early derates. Where an endpoint has less than
+10 ps of setup at SS or of hold at FF, or a pin breaks its slew limit, it
+repairs on the extracted wires in a second session (setup by sizing and pin
+swaps, hold by buffers), legalises only the new and resized cells, and
+routes every signal net again from its guides. Rounds after the first
+repair only what sign-off would fail. On run 010's routed top the 10 ps of
+hold read the path of flat timing's one miss out of a tile 4.1 ps better
+than flat timing did, so it leaves flat timing about 5 ps there, the margin
+that the tile's own repairs leave inside it. A route of the changed nets
+alone, keeping the other wires, stalled at about 600 violations there, so
+the stage routes every net again, at the cost of a full detailed route.
+
 Tile port budgets
 =================
 

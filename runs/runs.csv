@@ -26,3 +26,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,2026-12-23,ulc_tile,6_final,26.8,0,8.2,0,0,3011,make signoff in a fresh clone at 12 threads; flow reads the SDC after the wire estimate; views without output loads; SIGNOFF PASS and release run PASS
 010,2026-12-23,ulc_top,6_2_global_route,-8.6,-8.6,11.8,0,,,far-register pass and chains ordered before the port-register outliers; a late chain end placed beside a leaf near the median; tiles' early delay derate 0.90; 6718+451 hold buffers
 010,2026-12-23,ulc_top,6_final,-20.1,-20.1,-10.3,0,0,5567,make signoff at c8930bc: SIGNOFF FAIL on slack alone (setup 1 endpoint at SS; hold 14 endpoints at FF); port skew 36.7 ps and clock slew 49.1 ps pass; drc passes; flat timing fails on the same paths and -0.3 ps out of a tile
+011,2026-12-23,ulc_top,6_2_global_route,6.2,0,12.0,0,,,make signoff at 2f71cfd; same layout as run 010 through the tree stage, different from global route on; 6718+1511+3 hold buffers
+011,2026-12-23,ulc_top,6_final,-20.7,-31.1,4.3,0,0,5569,ECO stage (81820e8 scripts): 166 hold endpoints under 10 ps mended, routed clean; SIGNOFF FAIL on setup alone (2 endpoints at SS); hold passes at every corner; flat timing fails on setup alone, hold out of a tile +11.4 ps

@@ -14,7 +14,8 @@ checks are described in [doc/verification.rst](doc/verification.rst).
 
 ![Routed ulc_top](runs/ulc_top_layout.png)
 
-The picture is the top's GDS of run 010 (commit c8930bc), routing and
+The picture is the top's GDS of run 011 (commit 2f71cfd, ECO stage at
+81820e8), routing and
 supply metal alone (`make picture-ulc_top`): the 16 tiles in four rows of
 four, mirrored in the two east columns, the spine between the two middle
 columns with the SRAM (no layout in the kit, so it is blank) at its north
@@ -22,14 +23,15 @@ end, and the supply mesh over all.
 
 ## Targets and results
 
-Every figure is from run 010, `make signoff` in a fresh clone at
-commit c8930bc (record `runs/010_clean_signoff.rst`), unless a row names
-another source.
+Every figure is from run 011, `make signoff` in a fresh clone started at
+commit 2f71cfd, whose ECO stage ran on the scripts of 81820e8 (record
+`runs/011_eco_signoff.rst`), unless a row names another source. The tile of
+run 011 is run 010's tile: its views are the same byte for byte.
 
 | target | specification | result |
 |---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +26.8 ps at SS, hold +8.2 ps at FF; top on the tile's views: **setup -20.1 ps at SS on 1 endpoint, hold -10.3 ps at FF on 14 endpoints**; both extracted, both modes |
-| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | **fails**: setup -20.1 ps at SS and hold -10.3 ps at FF on sign-off's paths, and hold -0.3 ps at FF out of a tile (`u_tile_p1_c7` into the column tree); hold inside a tile +8.2 ps at FF, at the top +2.3 ps at SS |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +26.8 ps at SS, hold +8.2 ps at FF; top on the tile's views: **setup -20.7 ps at SS on 2 endpoints**, hold +4.3 ps at FF, +17.6 ps at TT, +20.1 ps at SS; both extracted, both modes |
+| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | **fails** on setup alone: -20.7 ps at SS on sign-off's paths; hold passes: at the top +4.0 ps at FF and +9.7 ps at SS, inside a tile +8.2 ps at FF, out of a tile +11.4 ps at FF |
 | throughput | 8 cycles a subcarrier (11 with 3 lanes) | 8.000, bench workload run (11.000 with 3 lanes, `make sim-lanes3` on the RTL of 21166ca) |
 | latency | 24 cycles at most (27 with 3 lanes) | 23, bench runs with beam_ready high (26 with 3 lanes, `make sim-lanes3` on the RTL of 21166ca) |
 | SLVT share | 25% of cells at most | LVT only at both levels (`make slvt-ulc_tile slvt-ulc_top`) |
@@ -37,13 +39,13 @@ another source.
 | top outline | near square, channels 10 um at most, M1 to M7, M8 and M9 power | 353.484 x 327.324 um, channels 8.0 um, signals M2 to M7, grid M1 to M9, 79.5% utilization |
 | pins | every interface on the south edge, frozen order | 377 pins in the order of `flow/ulc_top/pin_order.txt` (`make targets`) |
 | static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top, fed at the bumps | tile 0.179% (VDD); top 0.914% (VSS) with the tiles' power counted; 1.093% summed (`make ir-sum`) |
-| clock tree | skew at the port registers 5% of the period (47.15 ps), clock slew 60 ps at TT | tile 11.2 ps and 19.3 ps; top 36.7 ps at SS (27.5 at TT, 21.4 at FF) and 49.1 ps |
+| clock tree | skew at the port registers 5% of the period (47.15 ps), clock slew 60 ps at TT | tile 11.2 ps and 19.3 ps; top 37.2 ps at SS (28.1 at TT, 22.2 at FF) and 54.2 ps |
 | slew | the kit's 320 ps | passes at both levels |
-| size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells (20,405 placed); top 22,696 of its own (23,821 synthesized), 35,539 placed; 299,592 over both levels |
+| size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells (20,405 placed); top 22,696 of its own (23,821 synthesized), 35,574 placed; 299,592 over both levels |
 | power | on the workload run's activity | tile 9.25 mW a copy; top 177.0 mW in all as the sign-off command counts it, 154.0 mW of it in the 16 tiles and the SRAM |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.78% and 99.69% (sign-off's coverage check passes at both levels) |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: **SIGNOFF FAIL on slack** alone (the two rows in `signoff/pending`), every other check passes, drc included |
-| release | `signoff run --release` at both levels | tile: SIGNOFF PASS with the release bars; top: SIGNOFF FAIL on the same slack items, every other release bar met |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: **SIGNOFF FAIL on slack** alone (setup at SS, the row in `signoff/pending`), every other check passes, drc included |
+| release | `signoff run --release` at both levels | run 010: tile SIGNOFF PASS with the release bars (the same tile as run 011's); top SIGNOFF FAIL on its slack items, every other release bar met. Not run on run 011's top |
 
 The top's sign-off timing rests on the tile's Liberty views, which give
 each arc from the tile's longest paths, and on the SRAM's typical-only
@@ -52,35 +54,31 @@ timing reads the tiles as netlists.
 
 ## State
 
-The design is not signed off: the top misses setup on one endpoint and
-hold on 14.
+The design is not signed off: the top misses setup on two endpoints.
 
 - `make signoff` ran end to end in a fresh clone at 12 threads
-  (`runs/010_clean_signoff.rst`, with its two restarts in the same clone).
-  `ulc_tile` ends SIGNOFF PASS, and its release run passes too.
-- `ulc_top` ends SIGNOFF FAIL on `slack` alone. Setup misses by 20.1 ps at
-  SS on one endpoint of the column tree, and hold by up to 10.3 ps at FF on
-  14 endpoints, the worst into the weight bus. Both come from the top's clock tree: the
-  split passes that keep clock slew down hang some registers three or four
-  buffers below their branch, so the top's registers spread over 305 ps at
-  SS (172 ps on run 009), and the launching or capturing register of each
-  failing path sits at one end of that spread. A scripted ECO stage on the
-  routed database is the next change; it has not been written yet.
-- The classes open after run 009 now pass: input hold into the ingress
-  registers (the flow now reads the SDC after the wire estimate, as
-  sign-off does), clock slew at TT (49.1 ps, a far-register pass in the
-  tree), the directed run `scan_traffic` on the routed netlist (the bench
-  follows the interface specification after a shift), port skew with the
-  chain ends as port registers (36.7 ps), and `levels`.
+  (`runs/011_eco_signoff.rst`). The clone was brought forward three times
+  before the run reached its ECO stage, and the second round of that stage
+  was stopped by hand; the record says why. `ulc_tile` ends SIGNOFF PASS.
+- `ulc_top` ends SIGNOFF FAIL on `slack` alone: setup misses by 20.7 ps at
+  SS on two endpoints of the column tree (`u_tree_p1.quad_im[24]`, and
+  `quad_re[25]` at -10.4 ps). Every hold check passes, +4.3 ps at FF being the least.
+- The new ECO stage on the routed top (`make eco-ulc_top`,
+  `flow/scripts/eco.sh`) repaired the 166 endpoints under 10 ps of hold,
+  the worst at -13.4 ps, and routed clean. Its sizing could not mend the
+  setup miss: the launching register hangs four split buffers below its
+  branch and is clocked 290 ps after the capturing one. The top's
+  registers spread over 297 ps at SS. A clock-side ECO on those registers,
+  or a split that keeps the tree's levels balanced, is the next change.
 - The project's own checks in `make signoff`: the targets, SLVT share,
-  summed drop and bump plan pass, each with its failing bad input; the
-  scan shift simulation passes through all 20 chains; flat timing fails as
-  above (listed in `signoff/pending`).
+  summed drop (1.093%) and bump plan pass, each with its failing bad input.
+  Flat timing now fails on the setup miss alone; its hold passes at SS and
+  FF, +11.4 ps at FF out of a tile (-0.3 ps on run 010).
 - RTL freeze was declared at commit 3d6c84f ("Rebalance the tile's lane
   pipeline"). One RTL change followed at commit 21166ca, for a failing
   directed run (`ready_disable`), with the bench, mutants and coverage run
-  again on it (specification, section RTL freeze). Run 010 is built from
-  that RTL. Coverage runs in CI from the freeze on.
+  again on it (specification, section RTL freeze). Runs 010 and 011 are
+  built from that RTL. Coverage runs in CI from the freeze on.
 - Release 1.0 is not marked: no clean `make signoff` with SIGNOFF PASS at
   both levels stands behind the figures yet.
 
@@ -122,14 +120,14 @@ Debian. `.ci/run` installs the Debian packages and calls `make ci`.
 ## Own checks
 
 Each check fails when an input is missing, and each has a run on a bad
-input that must fail. States are those of run 010.
+input that must fail. States are those of run 011.
 
 | check | where | state |
 |---|---|---|
 | floorplan and scan targets (outline, pin edge and order, pin and routing layers, tile orientation, channels, SRAM place, keep-outs, scan flops, enables, chains, start utilization) | `flow/scripts/check_targets.tcl`, `make targets` | passes on both levels; the damaged copies fail |
-| SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,405 tile cells and 0 of 35,539 top cells SLVT; the damaged netlists fail |
+| SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,405 tile cells and 0 of 35,574 top cells SLVT; the damaged netlists fail |
 | summed static drop | `tests/targets/check_ir_sum.py`, `make ir-sum` | passes: tile 0.179% + top 0.914% = 1.093%; doctored tile reports fail as they must |
-| flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | fails on run 010 (setup -20.1 ps at SS, hold -10.3 ps at FF at the top, -0.3 ps at FF out of a tile); the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
+| flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | fails on run 011 on setup alone (-20.7 ps at SS); hold passes at SS and FF (+4.0 ps at the top at FF, +11.4 ps out of a tile); the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
 | four-state simulation after reset (Icarus, RTL) | `tests/fourstate/`, `make fourstate` | passes (100 cycles, no unknown control output); fails with the reset left out |
 | scan shift simulation through every chain of the final netlists | `tests/scan/`, `make scan-ulc_tile scan-ulc_top` | tile: 4 chains of 663, 663, 663 and 662 flops pass in Icarus; top: 20 chains pass in Verilator (chains 0 to 15 of 2,651 flops through the tiles, 16 to 19 of 1,592, 1,592, 1,592 and 1,590); a netlist with one chain broken fails on that chain at both levels |
 | bump plan against the built grid | `flow/ulc_top/bump_plan.tcl`, `make bump-check-ulc_top` | matches; a plan with one point moved fails |
