@@ -12,7 +12,8 @@ index SRAM, whose kit views are typical only and whose layout is empty.
 The block is not signed off. Run 011 (``make signoff`` with the new ECO
 stage on the routed top, record ``runs/011_eco_signoff.rst``) mended every
 hold miss and left setup short by 20.7 ps at SS on two endpoints inside the
-block; its clock, drop and power figures are within 5 ps, 0.001 point and
+block; its clock figures are within 5.1 ps (clock slew at TT, 54.2 against
+49.1 ps), and its drop and power within 0.001 point and
 0.1 mW of run 010's. The figures below are still those of run 010. In run 010 (``make signoff`` at commit
 c8930bc) the whole sign-off run of the top ended SIGNOFF FAIL on ``slack``
 alone: setup misses by 20.1 ps at SS on one endpoint and hold by up to
