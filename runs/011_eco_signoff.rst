@@ -145,9 +145,12 @@ there. Flat timing fails on sign-off's setup paths alone. The own targets
 (``OWN TARGETS PASS``, the summed drop 1.093% among them) passed with
 their failing runs. In the last step, ``make checks``, the four-state
 simulation and the scan shift simulations of both netlists passed (4 and
-20 chains) and the tile's broken-chain run failed as it must; the top's
-broken-chain run was still going when this record was written, so the end
-line of ``make signoff`` is not recorded here. The
+20 chains), and both broken-chain runs failed as they must. ``make
+signoff`` ended:
+
+::
+
+    SIGN-OFF STEPS FAILED: signoff-ulc_top flat-timing The
 release run was not made on run 011's top, and ``make handoff`` was not
 run in the clone beyond the views that ``make signoff`` builds. A CI dry
 run (clean clone, empty HOME, ``.ci/run``) on 81820e8 ended CI PASS.

@@ -71,7 +71,9 @@ The design is not signed off: the top misses setup on two endpoints.
   registers spread over 297 ps at SS. A clock-side ECO on those registers,
   or a split that keeps the tree's levels balanced, is the next change.
 - The project's own checks in `make signoff`: the targets, SLVT share,
-  summed drop (1.093%) and bump plan pass, each with its failing bad input.
+  summed drop (1.093%) and bump plan pass, each with its failing bad input,
+  and the four-state and scan shift simulations pass. `make signoff` ended
+  `SIGN-OFF STEPS FAILED: signoff-ulc_top flat-timing`.
   Flat timing now fails on the setup miss alone; its hold passes at SS and
   FF, +11.4 ps at FF out of a tile (-0.3 ps on run 010).
 - RTL freeze was declared at commit 3d6c84f ("Rebalance the tile's lane
