@@ -712,15 +712,27 @@ The routed top passes through an ECO stage (``flow/scripts/eco.sh`` and
 routed layout as the final step does, whose slack equals sign-off's, and
 times it with the tiles' early derates. Where an endpoint has less than
 10 ps of setup at SS or of hold at FF, or a pin breaks its slew limit, it
-repairs on the extracted wires in a second session (setup by sizing and pin
-swaps, hold by buffers), legalises only the new and resized cells, and
-routes every signal net again from its guides. Rounds after the first
+repairs on the extracted wires in a second session, legalises only the new
+and resized cells, and routes every signal net again from its guides. Rounds after the first
 repair only what sign-off would fail. On run 010's routed top the 10 ps of
 hold read the path of flat timing's one miss out of a tile 4.1 ps better
 than flat timing did, so it leaves flat timing about 5 ps there, the margin
 that the tile's own repairs leave inside it. A route of the changed nets
 alone, keeping the other wires, stalled at about 600 violations there, so
 the stage routes every net again, at the cost of a full detailed route.
+
+The repair meets a setup miss first on the clock. Run 011's two misses
+(-20.7 ps at SS) were launched by registers that hang four split buffers
+below their branch of the register tree, clocked at 678 ps at SS against
+389 ps for the capturing registers; sizing reached only -8.5 ps on its
+estimate and -20.7 ps again once routed. The capturing register therefore
+takes BUFx4 stages ahead of its clock pin while its outgoing paths keep the
+setup margin (``flow/scripts/eco_skew.tcl``). On run 011's routed top one
+stage gained 22.5 ps of setup and cost 15.3 ps of hold at FF on the scan
+input, and three stages brought both misses to +10.9 and +24.3 ps on the
+estimate. Sizing and pin swaps follow; the resizer's buffering moves can't
+run on a routed database (RSZ-0074). The hold repair comes last and mends
+the hold that the later clocks took.
 
 Tile port budgets
 =================

@@ -64,7 +64,8 @@ ulc_top_BACKEND_EXTRA = CTS_LATE_MACROS="$(ULC_SRAM)" CLOCK_TREE_TCL=flow/ulc_to
 
 # ECO
 # The routed top is repaired to 10 ps of setup at SS and 10 ps of hold at FF
-# on its extracted wires, with the tiles' early derates. On run 010's routed
+# on its extracted wires, with the tiles' early derates; a setup miss first
+# gets a later clock at its capturing register (flow/scripts/eco_skew.tcl). On run 010's routed
 # top this read the path of flat timing's one miss out of a tile
 # (u_tile_p1_c7 psum_im[23] to u_tree_p1.column_im[23]) 4.1 ps better than
 # flat timing did, so 10 ps there leaves flat timing about 5 ps, as the

@@ -111,11 +111,16 @@ set insts_before [instance_signatures $block]
 set nets_before [net_signatures $block]
 
 # REPAIRS
-# The resizer's buffering moves would rebuild nets from global routes that a
-# routed database does not hold (RSZ-0074), so setup is repaired by sizing
-# and pin swaps alone; hold buffers are inserted as usual.
+# A setup miss is first met where it arises, on the clock: its capturing
+# register is clocked later (flow/scripts/eco_skew.tcl). The resizer's
+# buffering moves would rebuild nets from global routes that a routed
+# database does not hold (RSZ-0074), so setup is then repaired by sizing and
+# pin swaps alone; hold buffers are inserted as usual, and mend the hold
+# that the later clocks took.
+source flow/scripts/eco_skew.tcl
 global_route -start_incremental
 repair_design -verbose
+delay_capture_clocks $setup_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers -verbose
 
