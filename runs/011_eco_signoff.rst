@@ -150,7 +150,8 @@ signoff`` ended:
 
 ::
 
-    SIGN-OFF STEPS FAILED: signoff-ulc_top flat-timing The
-release run was not made on run 011's top, and ``make handoff`` was not
+    SIGN-OFF STEPS FAILED: signoff-ulc_top flat-timing
+
+The release run was not made on run 011's top, and ``make handoff`` was not
 run in the clone beyond the views that ``make signoff`` builds. A CI dry
 run (clean clone, empty HOME, ``.ci/run``) on 81820e8 ended CI PASS.
