@@ -9,29 +9,23 @@ for each carrier, each with its own front end abutting its south edge. The
 block holds 16 hardened ``ulc_tile`` copies and one ``fakeram7_2048x39``
 index SRAM, whose kit views are typical only and whose layout is empty.
 
-The block is not signed off. Run 011 (``make signoff`` with the new ECO
-stage on the routed top, record ``runs/011_eco_signoff.rst``) mended every
-hold miss and left setup short by 20.7 ps at SS on two endpoints inside the
-block; its clock figures are within 5.1 ps (clock slew at TT, 54.2 against
-49.1 ps), and its drop and power within 0.001 point and
-0.1 mW of run 010's. The figures below are still those of run 010. In run 010 (``make signoff`` at commit
-c8930bc) the whole sign-off run of the top ended SIGNOFF FAIL on ``slack``
-alone: setup misses by 20.1 ps at SS on one endpoint and hold by up to
-10.3 ps at FF on 14 endpoints, all inside the block (``signoff/pending``).
-Every other check of the top passed, and the tile passed its own run and its
-release run. Every figure below is from run 010 unless another run is
-named, and the fix of the two timing misses will move the clock and timing
-figures. Timing figures of the top rest on the tile's Liberty view and on
-the SRAM's typical-only view, and power and drop figures on the SRAM's power
-estimate, so all of them are estimates.
+Both levels are signed off. In run 012 (``make signoff`` in a fresh
+clone, stages at commit b6ebb34, sign-off runs and own checks at 19936e3,
+record ``runs/012_eco_skew_signoff.rst``) the whole sign-off runs of
+``ulc_tile`` and ``ulc_top`` ended SIGNOFF PASS, and flat timing of both
+levels passed at SS and FF. Every figure below is from run 012 unless
+another run is named. Timing figures of the top rest on the tile's Liberty
+view and on the SRAM's typical-only view, and power and drop figures on
+the SRAM's power estimate, so all of them are estimates.
 
 Deliverables
 ============
 
 ``make handoff`` writes one folder a level, ``build/handoff/ulc_top`` and
 ``build/handoff/ulc_tile``, and fails when a file is missing or empty. Each
-folder has a ``manifest.sha256`` of its files. In the clone of run 010 it
-wrote both folders, 11 files each, from that run's databases.
+folder has a ``manifest.sha256`` of its files. In the clone of run 012 it
+wrote both folders, 11 files each, from that run's databases
+(``HANDOFF ulc_tile PASS`` and ``HANDOFF ulc_top PASS``).
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +51,7 @@ wrote both folders, 11 files each, from that run's databases.
 The kit has one OpenRCX rule file with a single model, so the three SPEF
 files carry the same values and the corners differ only in their cell
 libraries. They equalled sign-off's own extraction of run 007 at both
-levels; those of run 010 were not compared.
+levels; those of run 012 were not compared.
 
 The netlist of ``ulc_top`` instantiates ``ulc_tile`` 16 times and the SRAM
 once, without their contents. Timing the top flat needs the tile's netlist
@@ -76,7 +70,7 @@ included. The chip's own constraints do not need it.
 Outline and placement
 =====================
 
-.. list-table:: Outline and pins (LEF of run 010, the same as run 007's)
+.. list-table:: Outline and pins (LEF of run 012, the same as runs 007 and 010)
    :header-rows: 1
    :widths: 35 65
 
@@ -100,7 +94,7 @@ Outline and placement
 The pin order is frozen with the outline. From west to east, with the bits
 of a bus from bit 0 in the west:
 
-.. list-table:: South-edge pin groups (LEF of run 010)
+.. list-table:: South-edge pin groups (LEF of run 012)
    :header-rows: 1
    :widths: 34 12 27 27
 
@@ -246,7 +240,7 @@ no bump pads and no Pad-layer vias, which the chip adds.
      - each rail's M9 straps under its pads, 3 a bump, 108 a rail
 
 Power on the workload run (the full-rate bench run at 943 ps), at TT and
-0.7 V, as sign-off counts it in run 010 (estimate):
+0.7 V, as sign-off counts it in run 012 (estimate):
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +256,13 @@ Power on the workload run (the full-rate bench run at 943 ps), at TT and
      - 6.0
      - 8.5
    * - top's own cells (4.6 mW of it in the clock)
-     - 22.9
-     - 32.8
+     - 22.5
+     - 32.1
    * - whole block
-     - 177.0
-     - 252.8
+     - 176.6
+     - 252.3
 
-VDD and VSS carry the same 253 mA, about 7 mA a bump on average. Sign-off
+VDD and VSS carry the same 252 mA, about 7 mA a bump on average. Sign-off
 adds the 3 mW estimate to what the SRAM's Liberty states, so the SRAM
 counts about 6 mW.
 
@@ -278,7 +272,7 @@ at 0.7 V). Sign-off computes it with ideal supplies at the feed points, so
 any drop in the bumps, the package and the chip's grid above them comes on
 top of these figures.
 
-.. list-table:: Static drop at TT on the workload (run 010, estimate)
+.. list-table:: Static drop at TT on the workload (run 012, estimate)
    :header-rows: 1
    :widths: 16 10 22 22 30
 
@@ -290,12 +284,12 @@ top of these figures.
    * - top
      - VDD
      - 1.5% (10.5 mV)
-     - 0.908% (6.35 mV)
+     - 0.907% (6.35 mV)
      - in ``u_tile_p1_c7`` at (317.76, 283.398) um
    * - top
      - VSS
      - 1.5% (10.5 mV)
-     - 0.914% (6.40 mV)
+     - 0.913% (6.39 mV)
      - in ``u_tile_p1_c5`` at (317.952, 123.75) um
    * - tile
      - VDD
@@ -308,7 +302,7 @@ top of these figures.
      - 0.136% (0.95 mV)
      - clock leaf buffer at its east edge
 
-The worst figures of the two levels add to 1.093% (``make ir-sum``), within 2%, and each
+The worst figures of the two levels add to 1.092% (``make ir-sum``), within 2%, and each
 level is within its own share. Since run 009 the first row of the top
 holds no cells under the pins, whose VSS rail had no via to the trimmed M5
 straps there.
@@ -324,10 +318,11 @@ SRAM's clock pin. There is no clock divider, gate or second clock at the
 boundary.
 
 The top's tree is built by its own script (Jalori-ULC specification,
-section Clocking). The fix of the two timing misses inside the block may
-move these figures.
+section Clocking). In the ECO stage two registers of the column tree
+took three ``BUFx4`` stages ahead of their clock pins, which moved their
+arrivals alone.
 
-.. list-table:: Clock figures of run 010, arrivals in ps after the edge at the ``clk`` pin
+.. list-table:: Clock figures of run 012, arrivals in ps after the edge at the ``clk`` pin
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -336,36 +331,36 @@ move these figures.
      - TT
      - FF
    * - mean arrival at the top's registers
-     - 455.7
-     - 346.8
-     - 284.3
+     - 453.6
+     - 345.4
+     - 283.3
    * - earliest and latest top register
-     - 353.4, 658.1
-     - 268.7, 517.3
-     - 220.2, 435.0
+     - 349.4, 649.0
+     - 265.8, 509.2
+     - 217.9, 427.8
    * - skew over the top's registers
-     - 304.7
-     - 248.6
-     - 214.8
+     - 299.5
+     - 243.4
+     - 210.0
    * - port register furthest from the mean (limit 47.15)
-     - 36.7
-     - 27.5
-     - 21.4
+     - 36.5
+     - 27.8
+     - 22.0
    * - tiles' registers, earliest and latest (flat timing)
-     - 410.2, 454.9
+     - 420.9, 467.0
      - not run
-     - 259.9, 292.6
+     - 269.9, 304.1
    * - clock tree path in the Liberty view, min and max (rise)
-     - 336.7, 653.3
-     - 256.8, 514.4
-     - 211.4, 433.4
+     - 332.7, 648.4
+     - 253.9, 506.4
+     - 209.0, 426.3
    * - ``clk`` pin capacitance in the Liberty view (fF)
      - 2.39
      - 2.57
      - 2.85
    * - worst clock pin slew (limit 60 at TT)
      - not judged
-     - 49.1, none over
+     - 56.8, none over
      - not judged
 
 The clock pin drives one ``BUFx24`` beside it, so its capacitance is that
@@ -400,7 +395,7 @@ buffers to the enable of the ingress data clock gate), and
 are these, each counted from the mean arrival (section Clock) with a
 minimum of 0:
 
-.. list-table:: Port budgets and slack (sign-off of run 010, on the tile's view, estimate)
+.. list-table:: Port budgets and slack (sign-off of run 012, on the tile's view, estimate)
    :header-rows: 1
    :widths: 38 8 14 20 20
 
@@ -412,58 +407,58 @@ minimum of 0:
    * - ``ant_valid``, ``ant_data``, ``ant_sym``, ``ant_prb``
      - in
      - 330
-     - +102.9 (``ant_valid``)
-     - +13.2
+     - +97.1 (``ant_valid``)
+     - +11.2
    * - ``ant_ready``
      - out
      - 330
-     - +377.1
-     - +95.1
+     - +369.3
+     - +99.8
    * - ``beam_ready``
      - in
      - 330
-     - +155.1
-     - +16.2
+     - +161.6
+     - +13.8
    * - ``beam_valid``, ``beam_data``, ``beam_sym``, ``beam_prb``
      - out
      - 330
-     - +390.1
-     - +58.3
+     - +384.9
+     - +59.4
    * - ``cfg_valid``, ``cfg_data``, ``cfg_last``
      - in
      - 470
-     - +167.0
-     - +12.4
+     - +180.1
+     - +15.0
    * - ``cfg_ready``
      - out
      - 470
-     - +203.3
-     - +106.3
+     - +214.4
+     - +100.3
    * - ``rsp_ready``
      - in
      - 470
-     - +158.9
-     - +17.1
+     - +168.4
+     - +21.1
    * - ``rsp_valid``, ``rsp_data``, ``rsp_last``
      - out
      - 470
-     - +165.6
-     - +95.6
+     - +173.6
+     - +91.6
    * - ``rst_n``
      - in
      - 470
-     - +156.8
-     - +12.2
+     - +147.4
+     - +17.0
    * - ``scan_in``
      - in
      - 330
-     - +109.9
-     - +21.5
+     - +170.0
+     - +20.0
    * - ``scan_out``
      - out
      - 330
-     - +110.6
-     - +75.5
+     - +110.8
+     - +76.7
    * - ``scan_en``
      - in
      - 330
@@ -481,7 +476,7 @@ The constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every
 output with 10 fF. The Liberty views were written without the driving cell,
 so the chip's own drivers apply, and their output arcs cover loads from
 1.44 to 92.16 fF. No pin of the top is over the kit's 320 ps slew at any
-corner; the worst is 306.1 ps at SS, inside the top.
+corner; the worst is 278 ps at SS, inside the top.
 
 Reset
 =====
@@ -563,9 +558,9 @@ The block has 20 chains with full scan, and mode shift runs ``clk`` at
 through the four chains of tile k, ``u_tile_p{pol}_c{col}`` with
 k = 8 pol + col, to ``scan_out[k]``. Chains 16 to 19 hold the top's own
 flops. The lengths are those that the scan shift simulation traced in the
-final netlist of run 010 (the same as run 007):
+final netlist of run 012 (the same as runs 007 and 010):
 
-.. list-table:: Chains (final netlist of run 010)
+.. list-table:: Chains (final netlist of run 012)
    :header-rows: 1
    :widths: 20 25 55
 
@@ -634,7 +629,7 @@ pin plan needs the top placed and routed again.
 Not run
 =======
 
-These were not run or not checked for run 010, and nothing above covers
+These were not run or not checked for run 012, and nothing above covers
 them:
 
 - ATPG. There are no patterns and no capture simulation, and fault
@@ -648,8 +643,8 @@ them:
   ground capacitance, and no noise analysis was run.
 - Separate RC corners. The kit has one rule set, so SS and FF differ only
   in the cells.
-- DRC on the whole top. The deck ran on 238 of 1,188 windows, and 332,262
-  markers in 18 rules that stock blocks also break were not judged. The
+- DRC on the whole top. The deck ran on 238 of 1,188 windows, and 331,774
+  markers in 17 rules that stock blocks also break were not judged. The
   tile ran on 36 of 64 windows, with 14,250 markers in 11 such rules not
   judged.
 - LVS with devices. The kit has no LVS deck, so the GDS's metal and vias

@@ -732,7 +732,9 @@ stage gained 22.5 ps of setup and cost 15.3 ps of hold at FF on the scan
 input, and three stages brought both misses to +10.9 and +24.3 ps on the
 estimate. Sizing and pin swaps follow; the resizer's buffering moves can't
 run on a routed database (RSZ-0074). The hold repair comes last and mends
-the hold that the later clocks took.
+the hold that the later clocks took. In run 012 the same two endpoints
+read -19.8 ps on the routed top, took three stages, and the routed and
+extracted top met setup by +28.1 ps at SS.
 
 Tile port budgets
 =================

@@ -28,3 +28,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,2026-12-23,ulc_top,6_final,-20.1,-20.1,-10.3,0,0,5567,make signoff at c8930bc: SIGNOFF FAIL on slack alone (setup 1 endpoint at SS; hold 14 endpoints at FF); port skew 36.7 ps and clock slew 49.1 ps pass; drc passes; flat timing fails on the same paths and -0.3 ps out of a tile
 011,2026-12-23,ulc_top,6_2_global_route,6.2,0,12.0,0,,,make signoff at 2f71cfd; same layout as run 010 through the tree stage, different from global route on; 6718+1511+3 hold buffers
 011,2026-12-23,ulc_top,6_final,-20.7,-31.1,4.3,0,0,5569,ECO stage (81820e8 scripts): 166 hold endpoints under 10 ps mended, routed clean; SIGNOFF FAIL on setup alone (2 endpoints at SS); hold passes at every corner; flat timing fails on setup alone, hold out of a tile +11.4 ps
+012,2026-12-23,ulc_top,6_2_global_route,-7.3,-7.3,12.0,0,,,make signoff at b6ebb34; same layout as runs 010 and 011 through the tree stage; 6718+136+6 hold buffers
+012,2026-12-23,ulc_top,6_final,28.1,0,2.7,0,0,5502,ECO stage with later capture clocks (3 BUFx4 stages on 2 registers) and 370 hold buffers; SIGNOFF PASS; flat timing passes (hold out of a tile +12.3 ps at FF); release run in the record
+012,2026-12-23,ulc_tile,6_final,26.8,0,8.2,0,0,3011,make signoff at b6ebb34 (tile inputs as b7ba573); views equal run 011's; SIGNOFF PASS and release run PASS

@@ -15,15 +15,15 @@ ulc_tile,timed_endpoints,10740
 ulc_tile,wire_length_um,77086.2
 ulc_top,bench_cycles_per_subcarrier,8
 ulc_top,bench_latency_cycles,23
-ulc_top,cell_area_um2,5568.9
+ulc_top,cell_area_um2,5501.97
 ulc_top,core_area_um2,115483
 ulc_top,die_area_um2,115704
 ulc_top,excepted_endpoints,0
 ulc_top,exceptions,2
-ulc_top,hold_slack_ns,0.004297
+ulc_top,hold_slack_ns,0.002677
 ulc_top,period_ns,0.943
-ulc_top,power_mw,176.993
-ulc_top,setup_slack_ns,-0.020705
+ulc_top,power_mw,176.592
+ulc_top,setup_slack_ns,0.02805
 ulc_top,synth_cells,23821
 ulc_top,timed_endpoints,31528
-ulc_top,wire_length_um,496502
+ulc_top,wire_length_um,492431

@@ -14,75 +14,89 @@ checks are described in [doc/verification.rst](doc/verification.rst).
 
 ![Routed ulc_top](runs/ulc_top_layout.png)
 
-The picture is the top's GDS of run 011 (commit 2f71cfd, ECO stage at
-81820e8), routing and
-supply metal alone (`make picture-ulc_top`): the 16 tiles in four rows of
-four, mirrored in the two east columns, the spine between the two middle
-columns with the SRAM (no layout in the kit, so it is blank) at its north
-end, and the supply mesh over all.
+The picture is the top's GDS of run 012 (`make signoff` at commit
+b6ebb34), routing and supply metal alone (`make picture-ulc_top`): the 16
+tiles in four rows of four, mirrored in the two east columns, the spine
+between the two middle columns with the SRAM (no layout in the kit, so it
+is blank) at its north end, and the supply mesh over all.
 
 ## Targets and results
 
-Every figure is from run 011, `make signoff` in a fresh clone started at
-commit 2f71cfd, whose ECO stage ran on the scripts of 81820e8 (record
-`runs/011_eco_signoff.rst`), unless a row names another source. The tile of
-run 011 is run 010's tile: its views are the same byte for byte.
+Every figure is from run 012, `make signoff` in a fresh clone, whose stages
+ran on commit b6ebb34 and whose sign-off runs and own checks ran on
+19936e3 (record `runs/012_eco_skew_signoff.rst`), unless a row names
+another source. The tile of run 012 equals runs 010 and 011's: its views
+are the same byte for byte.
 
 | target | specification | result |
 |---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +26.8 ps at SS, hold +8.2 ps at FF; top on the tile's views: **setup -20.7 ps at SS on 2 endpoints**, hold +4.3 ps at FF, +17.6 ps at TT, +20.1 ps at SS; both extracted, both modes |
-| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | **fails** on setup alone: -20.7 ps at SS on sign-off's paths; hold passes: at the top +4.0 ps at FF and +9.7 ps at SS, inside a tile +8.2 ps at FF, out of a tile +11.4 ps at FF |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +26.8 ps at SS, hold +8.2 ps at FF; top on the tile's views: setup +28.1 ps at SS, hold +2.7 ps at FF, +15.5 ps at TT, +28.4 ps at SS; both extracted, both modes |
+| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | passes: setup +28.1 ps at SS; hold at the top +2.7 ps at FF and +21.9 ps at SS, inside a tile +8.2 ps at FF, out of a tile +12.3 ps at FF |
 | throughput | 8 cycles a subcarrier (11 with 3 lanes) | 8.000, bench workload run (11.000 with 3 lanes, `make sim-lanes3` on the RTL of 21166ca) |
 | latency | 24 cycles at most (27 with 3 lanes) | 23, bench runs with beam_ready high (26 with 3 lanes, `make sim-lanes3` on the RTL of 21166ca) |
 | SLVT share | 25% of cells at most | LVT only at both levels (`make slvt-ulc_tile slvt-ulc_top`) |
 | tile outline | near square, 58% at the start, M1 to M5 | 71.874 x 71.820 um, 58% at the floorplan, signals M2 to M5 |
-| top outline | near square, channels 10 um at most, M1 to M7, M8 and M9 power | 353.484 x 327.324 um, channels 8.0 um, signals M2 to M7, grid M1 to M9, 79.5% utilization |
+| top outline | near square, channels 10 um at most, M1 to M7, M8 and M9 power | 353.484 x 327.324 um, channels 8.0 um, signals M2 to M7, grid M1 to M9, 79.4% utilization |
 | pins | every interface on the south edge, frozen order | 377 pins in the order of `flow/ulc_top/pin_order.txt` (`make targets`) |
-| static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top, fed at the bumps | tile 0.179% (VDD); top 0.914% (VSS) with the tiles' power counted; 1.093% summed (`make ir-sum`) |
-| clock tree | skew at the port registers 5% of the period (47.15 ps), clock slew 60 ps at TT | tile 11.2 ps and 19.3 ps; top 37.2 ps at SS (28.1 at TT, 22.2 at FF) and 54.2 ps |
+| static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top, fed at the bumps | tile 0.179% (VDD); top 0.913% (VSS) with the tiles' power counted; 1.092% summed (`make ir-sum`) |
+| clock tree | skew at the port registers 5% of the period (47.15 ps), clock slew 60 ps at TT | tile 11.2 ps and 19.3 ps; top 36.5 ps at SS (27.8 at TT, 22.0 at FF) and 56.8 ps |
 | slew | the kit's 320 ps | passes at both levels |
-| size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells (20,405 placed); top 22,696 of its own (23,821 synthesized), 35,574 placed; 299,592 over both levels |
-| power | on the workload run's activity | tile 9.25 mW a copy; top 177.0 mW in all as the sign-off command counts it, 154.0 mW of it in the 16 tiles and the SRAM |
+| size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells (20,405 placed); top 22,696 of its own (23,821 synthesized), 34,611 placed; 299,592 over both levels |
+| power | on the workload run's activity | tile 9.25 mW a copy; top 176.6 mW in all as the sign-off command counts it, 154.0 mW of it in the 16 tiles and the SRAM |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.78% and 99.69% (sign-off's coverage check passes at both levels) |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: **SIGNOFF FAIL on slack** alone (setup at SS, the row in `signoff/pending`), every other check passes, drc included |
-| release | `signoff run --release` at both levels | run 010: tile SIGNOFF PASS with the release bars (the same tile as run 011's); top SIGNOFF FAIL on its slack items, every other release bar met. Not run on run 011's top |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: **SIGNOFF PASS** |
+| release | `signoff run --release` at both levels | both **SIGNOFF PASS** with the release bars: tile 28 checks passed, top 30 (lock and record among them), in the main checkout on run 012's databases |
 
 The top's sign-off timing rests on the tile's Liberty views, which give
 each arc from the tile's longest paths, and on the SRAM's typical-only
 view, derated by 10%, so paths through either are estimates there; flat
-timing reads the tiles as netlists.
+timing reads the tiles as netlists. Power and drop rest on the SRAM's
+power estimate and are estimates too.
 
 ## State
 
-The design is not signed off: the top misses setup on two endpoints.
+Both levels are signed off: `signoff run` ends SIGNOFF PASS for `ulc_tile`
+and `ulc_top` on run 012, and `signoff/pending` is empty.
 
-- `make signoff` ran end to end in a fresh clone at 12 threads
-  (`runs/011_eco_signoff.rst`). The clone was brought forward three times
-  before the run reached its ECO stage, and the second round of that stage
-  was stopped by hand; the record says why. `ulc_tile` ends SIGNOFF PASS.
-- `ulc_top` ends SIGNOFF FAIL on `slack` alone: setup misses by 20.7 ps at
-  SS on two endpoints of the column tree (`u_tree_p1.quad_im[24]`, and
-  `quad_re[25]` at -10.4 ps). Every hold check passes, +4.3 ps at FF being the least.
-- The new ECO stage on the routed top (`make eco-ulc_top`,
-  `flow/scripts/eco.sh`) repaired the 166 endpoints under 10 ps of hold,
-  the worst at -13.4 ps, and routed clean. Its sizing could not mend the
-  setup miss: the launching register hangs four split buffers below its
-  branch and is clocked 290 ps after the capturing one. The top's
-  registers spread over 297 ps at SS. A clock-side ECO on those registers,
-  or a split that keeps the tree's levels balanced, is the next change.
-- The project's own checks in `make signoff`: the targets, SLVT share,
-  summed drop (1.093%) and bump plan pass, each with its failing bad input,
-  and the four-state and scan shift simulations pass. `make signoff` ended
-  `SIGN-OFF STEPS FAILED: signoff-ulc_top flat-timing`.
-  Flat timing now fails on the setup miss alone; its hold passes at SS and
-  FF, +11.4 ps at FF out of a tile (-0.3 ps on run 010).
+- `make signoff` ran in a fresh clone at 12 threads
+  (`runs/012_eco_skew_signoff.rst`). It started at b7ba573 and was brought
+  forward once, to b6ebb34, before the top's first stage; every stage of
+  the top ran on b6ebb34, and the tile's inputs are the same at both.
+  The top's first sign-off run failed only on its pending setup row, under
+  which nothing failed any more; the row was removed (19936e3) and `make
+  signoff` ran again in the same clone, rebuilding nothing. It ended
+  `SIGN-OFF STEPS PASSED`: both sign-off runs, flat timing, the own
+  targets, the four-state and scan shift simulations, each with its
+  failing runs.
+- The setup miss of runs 010 and 011 (-20.7 ps at SS on two endpoints of
+  the column tree) is met in the ECO stage on the clock: its capturing
+  registers take three BUFx4 stages ahead of their clock pins
+  (`flow/scripts/eco_skew.tcl`), since their launching registers hang four
+  split buffers below their branch and are clocked about 290 ps later. The
+  top now meets setup by +28.1 ps. The cause stays in the tree: the split
+  passes of `flow/ulc_top/clock_tree.tcl` leave the top's registers spread
+  over 299.5 ps at SS.
+- Least margins: hold at FF +2.7 ps at the top (the ECO's hold repair
+  aimed at 10 ps on its estimate), clock slew 56.8 ps at TT against 60 ps,
+  and flat timing's hold +2.7 ps at the top and +12.3 ps out of a tile.
+- The hold repair may still add buffers up to 30% of the cells; run 012
+  used 6,718 at the tree, 142 at global route and 370 in the ECO stage.
+  Bringing that down needs the tree's levels balanced first.
 - RTL freeze was declared at commit 3d6c84f ("Rebalance the tile's lane
   pipeline"). One RTL change followed at commit 21166ca, for a failing
   directed run (`ready_disable`), with the bench, mutants and coverage run
-  again on it (specification, section RTL freeze). Runs 010 and 011 are
+  again on it (specification, section RTL freeze). Runs 010 to 012 are
   built from that RTL. Coverage runs in CI from the freeze on.
-- Release 1.0 is not marked: no clean `make signoff` with SIGNOFF PASS at
-  both levels stands behind the figures yet.
+- Release runs (`signoff run signoff/NAME.toml --release`) on run 012's
+  databases, in the main checkout with run 012's `runs/signoff.csv`, end
+  SIGNOFF PASS at both levels (`lock` and `record` pass). `make handoff`
+  in the clone wrote both hand-off folders.
+
+## Release 1.0
+
+Release 1.0 is commit 19936e3: run 012's `make signoff` built both levels
+from its flow, and its sign-off runs, own checks and both release runs
+ended in a pass. Later commits change records and documents alone.
 
 ## Build and test
 
