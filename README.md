@@ -87,6 +87,11 @@ and `ulc_top` on run 012, and `signoff/pending` is empty.
   directed run (`ready_disable`), with the bench, mutants and coverage run
   again on it (specification, section RTL freeze). Runs 010 to 012 are
   built from that RTL. Coverage runs in CI from the freeze on.
+- Open, with no target missed: the tree's split passes still spread the
+  top's registers over 299.5 ps at SS; hold at FF at the top (+2.7 ps)
+  stays under the +5 ps that the tile's own repairs leave; runs at one
+  thread count repeat through the tree stage but not from global route on
+  (global route added 142 hold buffers in run 012 and 1,514 in run 011).
 - Release runs (`signoff run signoff/NAME.toml --release`) on run 012's
   databases, in the main checkout with run 012's `runs/signoff.csv`, end
   SIGNOFF PASS at both levels (`lock` and `record` pass). `make handoff`
