@@ -655,13 +655,33 @@ gates drives 66 to 192 registers. The tree has these parts:
   ``BUFx4`` (about 24 ps), each taken where an arrival is more than 0.6 of
   a stage early. A clock gate's registers come later than the free
   registers of its region, since a gate is slower than a buffer: its clock
-  pin is hung one level higher for each stage that they are late. The
-  regions' trunks and the tile tree take stages until the top's registers
-  and the tiles' registers (the tiles' pins plus the midpoint of the view's
-  clock tree path) are clocked at the latest of the three regions' means.
-  Each leaf whose registers come early takes a stage ahead of its driver,
-  and one that comes late is hung one level higher. A driver whose net has
-  a pin over 40 ps of slew at SS is taken one size up.
+  pin is hung one level higher for each stage that they are late.
+- A driver whose net has a clock pin over 35 ps of slew at SS on the
+  estimate is taken one size up. A tree buffer that is already a
+  ``BUFx24`` and has a register or clock gate over that limit is cloned:
+  the clone stands at the centre of the farther half of its loads and takes
+  them, from the same input net, so that they stay at the same depth. The
+  limit comes from run 013: every register and clock gate pin that read at
+  most 37 ps there on the estimate read at most 38.8 ps at TT on the routed
+  top, while a leaf at 37.7 to 38.1 ps read up to 56.5 ps, and five clock
+  gates hung on a ``BUFx24`` 37 um away stayed at 55 ps on the estimate and
+  read 56.3 ps. This repair runs before the regions are balanced, since the
+  sizes move the regions' arrivals.
+- The regions' trunks and the tile tree take stages until the top's
+  registers are clocked 15 ps ahead of the tiles' registers (the tiles'
+  pins plus the midpoint of the view's clock tree path). A tile's outputs
+  come straight from its registers, so a path out of a tile is short and
+  wants the top's capturing clock no later than the tile's, while a path
+  into a tile passes the top's wires and the tile's input gates. At the
+  tree step on run 013's placement, hold repair put 294 buffers on paths
+  across a tile's edge with the top's registers about 19 ps ahead of the
+  tiles' (run 013: a mean of 456.0 ps at SS against about 475 ps), and 988
+  on a development tree with them about 11 ps behind (479.4 against
+  468.3 ps).
+- Each leaf whose registers come early takes a stage ahead of its driver,
+  and one that comes late is hung one level higher, for up to six rounds.
+  The regions are then balanced against the tiles once more, and the slew
+  repair runs last.
 
 On the placement of run 013 the balance ended as follows (SS, estimated
 wires):
@@ -773,15 +793,34 @@ The routed top passes through an ECO stage (``flow/scripts/eco.sh`` and
 ``eco.tcl``, ``make eco-ulc_top``) before its final step. It extracts the
 routed layout as the final step does, whose slack equals sign-off's, and
 times it with the tiles' early derates. Where an endpoint has less than
-10 ps of setup at SS or of hold at FF, or a pin breaks its slew limit, it
-repairs on the extracted wires in a second session, legalises only the new
-and resized cells, and routes every signal net again from its guides. Rounds after the first
-repair only what sign-off would fail. On run 010's routed top the 10 ps of
-hold read the path of flat timing's one miss out of a tile 4.1 ps better
-than flat timing did, so it leaves flat timing about 5 ps there, the margin
-that the tile's own repairs leave inside it. A route of the changed nets
-alone, keeping the other wires, stalled at about 600 violations there, so
-the stage routes every net again, at the cost of a full detailed route.
+10 ps of setup at SS or 12 ps of hold at FF, or a pin breaks its slew
+limit, it repairs on the extracted wires in a second session and legalises
+only the new and resized cells. Rounds after the first repair only what
+sign-off would fail. On run 010's routed top the 10 ps of hold read the
+path of flat timing's one miss out of a tile 4.1 ps better than flat
+timing did, so it leaves flat timing about 5 ps there, the margin that the
+tile's own repairs leave inside it. The hold margin is 12 ps since the
+ECO's own route takes some of it: on run 013's routed top, 37 endpoints
+repaired to 10 ps on the estimate read 5.9 ps at worst once routed and
+extracted again.
+
+The ECO routes only what it changes. The nets whose pins changed lose
+their wires and get new guides from an incremental global route; every
+other net keeps its wires and its guides. The router then routes the nets
+without wires, and from its fourth iteration also rips up any net that a
+violation names, which it can do only for nets with guides: an earlier
+version that cleared the kept nets' guides stalled at about 600 violations
+on run 010's top. Each of the router's first three iterations still
+covers the whole layout, so the stage's cost does not fall to the size of
+the change (982 s at 4 threads on the routed tile with nothing changed).
+On run 013's routed top at 4 threads, the repair of 37 hold endpoints
+changed 74 nets; 76 nets were routed, all 30,575 others kept their wires,
+the route ended with no violation, and the stage took 1,416 s, where the
+full route of run 013 took 1,180 s at 8 threads. Where the incremental
+route stops on a pin without an access point (DRT-1231), the round is
+tried again with that net routed anew too, up to three tries, and then
+once with every signal net routed anew, which the log names (``INCREMENTAL
+ROUTE FAILED``).
 
 The repair meets a setup miss first on the clock. Run 011's two misses
 (-20.7 ps at SS) were launched by registers that hang four split buffers

@@ -65,16 +65,20 @@ ulc_top_BACKEND_EXTRA = CLOCK_TREE_TCL=flow/ulc_top/clock_tree.tcl \
   SCAN_REORDER=1 HOLD_BUFFER_PERCENT=10 PIN_MAX_TRANSITION=320 SLEW_MARGIN=30 BLOCK_HOLD_DERATE="u_tile_* 0.90 1.3"
 
 # ECO
-# The routed top is repaired to 10 ps of setup at SS and 10 ps of hold at FF
+# The routed top is repaired to 10 ps of setup at SS and 12 ps of hold at FF
 # on its extracted wires, with the tiles' early derates; a setup miss first
 # gets a later clock at its capturing register (flow/scripts/eco_skew.tcl). On run 010's routed
 # top this read the path of flat timing's one miss out of a tile
 # (u_tile_p1_c7 psum_im[23] to u_tree_p1.column_im[23]) 4.1 ps better than
 # flat timing did, so 10 ps there leaves flat timing about 5 ps, as the
 # tile's own repairs leave inside it; 169 endpoints were short of it.
+# The hold margin is 12 ps, since the ECO's own route takes some of it: on
+# run 013's routed top, 37 endpoints repaired to 10 ps on the estimate read
+# 5.9 ps at worst once their 76 nets were routed and the layout extracted
+# again, against the +5 ps that the top's hold at FF is to keep.
 ulc_top_ECO = 1
 ulc_top_ECO_SETUP_MARGIN = 10
-ulc_top_ECO_HOLD_MARGIN = 10
+ulc_top_ECO_HOLD_MARGIN = 12
 
 # SCAN
 ulc_top_SCAN_FIRST = 16

@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 # since extraction drops the router's patches from the wires in memory and
 # the router would then see every net as broken. The repairs run on the
 # extracted wires, only new and resized cells are legalised, the nets whose
-# pins changed lose their wires and guides and are routed again, and the
-# result is written to ECO_OUT.
+# pins changed lose their wires and are routed again, the other nets keep
+# theirs unless the router must move them, and the result is written to
+# ECO_OUT.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_buffers [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 20}]
@@ -88,6 +89,23 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# Wires of the nets that keep them, to count those that the router routes
+# again.
+proc wire_signatures {nets} {
+  set signatures {}
+  foreach net $nets {
+    set wire [$net getWire]
+    set data {}
+    if {$wire ne "NULL"} {
+      for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend data [$wire getOpcode $i] [$wire getData $i]
+      }
+    }
+    dict set signatures [$net getName] [zlib crc32 $data]
+  }
+  return $signatures
+}
+
 if {$::env(ECO_PHASE) eq "check"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
@@ -141,6 +159,9 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $report.placement.rpt
 
+# GUIDES OF CHANGED NETS
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
 # WIRES OF CHANGED NETS
 set nets_after [net_signatures $block]
 set changed 0
@@ -180,35 +201,50 @@ if {[info exists ::env(ECO_REROUTE_PINS)]} {
     }
   }
 }
-puts "ECO round $round: $moved instances new, moved or resized, $changed nets routed again, [llength $rerouted] more for pin access"
-global_route -end_incremental -congestion_report_file $report.congestion.rpt
+puts "ECO round $round: $moved instances new, moved or resized, $changed nets changed, [llength $rerouted] more for pin access"
 
-# Every signal net is routed again from its guides: the first global
-# route's guides for unchanged nets, new ones for the changed nets. On run
-# 010's top a route of the changed nets alone, with the other nets' wires
-# kept and their guides cleared, stalled at 573 to 675 violations from its
-# second iteration on; with every guide kept and the wires in place, the
-# router routed every net again over its own wires.
-set routed 0
+# NETS TO ROUTE
+# With ECO_ROUTE at full, eco.sh's fallback, every signal net is routed again
+# from its guides, as in the first route.
+set route $::env(ECO_ROUTE)
+if {$route ni {incremental full}} {
+  error "ECO_ROUTE must be incremental or full, not $route"
+}
+set kept {}
+set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$route eq "full" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    error "net [$net getName] has no guides"
+  if {[$net getWire] ne "NULL"} {
+    lappend kept $net
+  } elseif {[llength [$net getGuides]] == 0} {
+    error "net [$net getName] has neither wires nor guides"
+  } else {
+    incr unrouted
   }
-  incr routed
 }
-puts "ECO round $round: $routed signal nets routed again from their guides"
+puts "ECO round $round: $route route, $unrouted signal nets to route, [llength $kept] keep their wires"
 
 # DETAILED ROUTE
-# The first route of run 010's top was clean after its sixth iteration; the
-# ECO's route stops after ECO_ROUTE_ITERATIONS and fails if it is not clean
-# by then.
+# The nets that keep their wires keep their guides too. With wires in the
+# database the router routes only the nets without wires in its first three
+# iterations and from the fourth also rips up the nets that a violation
+# names, but only those with guides: with the other nets' guides cleared the
+# route stalled (573 to 675 violations on run 010's top, 259 from the fourth
+# to the ninth iteration on the tile). Each of the first three iterations
+# still covers the whole layout, and the router reads its own clean wires
+# with about 230 spacing violations, most at the clock roots' wide-spaced
+# wires, so on the routed tile at 4 threads the route took 982 s with
+# nothing changed, 1,092 s for 342 hold buffers (684 nets, four iterations,
+# 105 of the 19,987 kept nets moved) and 1,710 s with every net routed again
+# (seven iterations). The first route of run 010's top was clean after its
+# sixth iteration; the ECO's route stops after ECO_ROUTE_ITERATIONS and fails
+# if it is not clean by then.
+set wires_before [wire_signatures $kept]
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 12}]
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 2 -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
@@ -220,5 +256,12 @@ if {$violations > 0} {
 if {![design_is_routed]} {
   error "detailed route of the ECO left unrouted nets"
 }
+set kept_rerouted 0
+dict for {name signature} [wire_signatures $kept] {
+  if {[dict get $wires_before $name] ne $signature} {
+    incr kept_rerouted
+  }
+}
+puts "ECO round $round: the router routed $kept_rerouted of the [llength $kept] nets with kept wires again"
 report_design_area
 write_db $::env(ECO_OUT)

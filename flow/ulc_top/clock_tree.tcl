@@ -559,50 +559,81 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
 }
 
-# REGIONS AGAINST THE TILES
-set starts [dict create tiles "[$centre_buffer getName]/A"]
-dict for {region start} $trunk_starts {
-  dict set starts $region [lindex [pin_names [list $start]] 0]
-}
-for {set round 0} {$round < 16} {incr round} {
-  update_arrivals
-  set means [dict create tiles [expr {[mean_arrival $tile_clocks] + $tile_latency}]]
-  dict for {region pins} $region_registers {
-    dict set means $region [mean_arrival $pins]
-  }
-  set goal [tcl::mathfunc::max {*}[dict values $means]]
-  puts "clock balance round $round: [join [lmap {name value} $means {format {%s %.1f} $name $value}] {, }] ps at SS"
-  set added 0
-  dict for {name mean} $means {
-    if {$mean < $goal - $tolerance} {
-      add_stage [get_pins [dict get $starts $name]] ${name}_delay
-      incr added
-    }
-  }
-  if {!$added} {
-    break
-  }
-  detailed_placement
-}
-
 # CLOCK SLEW
 # Hung gates and leaves load their new nets, and the pins beside the SRAM
 # sit on long wires. The driver of every clock net that has a pin over
-# 40 ps of slew at SS on the estimate is taken one size up.
+# 35 ps of slew at SS on the estimate is taken one size up. A buffer that is
+# already the largest and has a register or clock gate over the limit is
+# cloned instead: the clone takes the half of the net's loads that lies
+# farther from it, from the same input net, so that those loads stay at the
+# same depth of the tree. Buffers over the limit at the input of another
+# tree buffer alone are not cloned, since each clone loads the net above it. In run 013, every register
+# and clock gate pin that read at most 37 ps here read at most 38.8 ps at TT
+# on the routed top; a leaf at 37.7 to 38.1 ps read up to 56.5 ps there, and
+# five gates that stayed at 55 ps behind a BUFx24 read 56.3 ps.
 set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
-set slew_limit 40.0
+set slew_limit 35.0
+
+# Moves the half of a buffer's loads that lies farther from it to a clone of
+# the buffer at their centre. Returns 1 if the buffer was cloned.
+proc clone_driver {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || $input_net eq "NULL"} {
+    return 0
+  }
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend nodes [node_of $iterm]
+    }
+  }
+  if {[llength $nodes] < 2} {
+    return 0
+  }
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $nodes]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set own [expr {$axis == 1 ? $x : $y}]
+  lassign [centre $low] low_x low_y
+  lassign [centre $high] high_x high_y
+  set low_distance [expr {abs($own - ($axis == 1 ? $low_x : $low_y))}]
+  set high_distance [expr {abs($own - ($axis == 1 ? $high_x : $high_y))}]
+  set far [expr {$low_distance > $high_distance ? $low : $high}]
+  lassign [centre $far] far_x far_y
+  set clone [new_buffer [[$inst getMaster] getName] $far_x $far_y slew_clone]
+  [$clone findITerm A] connect $input_net
+  drive $clone $far
+  return 1
+}
+
 proc repair_clock_slew {} {
   update_arrivals
   set drivers [dict create]
+  set sink_drivers [dict create]
   foreach cell [concat [get_cells -filter "ref_name=~ICG*"] [get_cells -quiet clkbuf_*]] {
-    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    set is_gate [string match ICG* [get_property $cell ref_name]]
+    set pins [get_pins -of_objects $cell -filter "direction==input"]
+    if {$is_gate} {
+      set pins [get_pins -of_objects $cell -filter "is_clock"]
+    }
+    foreach pin $pins {
       set slew [get_property $pin slew_max_rise]
       if {$slew ne "" && $slew > $::slew_limit} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         if {[llength $driver] == 1} {
           set inst [[sta::sta_to_db_pin $driver] getInst]
           dict set drivers [$inst getName] $inst
+          if {$is_gate} {
+            dict set sink_drivers [$inst getName] 1
+          }
         }
       }
     }
@@ -613,24 +644,81 @@ proc repair_clock_slew {} {
       set driver [get_pins -of_objects [get_nets -of_objects $register] -filter "direction==output"]
       set inst [[sta::sta_to_db_pin $driver] getInst]
       dict set drivers [$inst getName] $inst
+      dict set sink_drivers [$inst getName] 1
     }
   }
   set resized 0
+  set cloned 0
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
     if {[dict exists $::stronger $master]} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $::stronger $master]]
       incr resized
+    } elseif {[dict exists $sink_drivers $name] && [string match clkbuf_* $name] && [clone_driver $inst]} {
+      puts "clock slew: $name ($master) cloned for its farther loads"
+      incr cloned
     }
   }
-  puts "clock slew: [dict size $drivers] drivers with a pin over $::slew_limit ps at SS, $resized taken one size up"
-  return $resized
+  puts "clock slew: [dict size $drivers] drivers with a pin over $::slew_limit ps at SS, $resized taken one size up, $cloned cloned"
+  return [expr {$resized + $cloned}]
 }
+
+# The regions are balanced against the tiles on a tree whose slew is
+# repaired, since the sizes move the regions' arrivals (in run 013, where the
+# repair came after the balance, their registers' mean went from about 475
+# to 460.5 ps at SS).
+set all_registers [concat {*}[dict values $region_registers]]
+for {set round 0} {$round < 4} {incr round} {
+  if {![repair_clock_slew]} {
+    break
+  }
+  detailed_placement
+}
+
+# REGIONS AGAINST THE TILES
+# The top's registers are brought to tile_lead ahead of the tiles'
+# registers. A tile's outputs come straight from its registers, so a path
+# out of a tile is short and needs the top's capturing clock no later than
+# the tile's; a path into a tile passes the top's wires and the tile's input
+# gates. At the tree stage of run 013, with the top's registers about 15 ps
+# ahead of the tiles', hold repair put 294 buffers on paths across a tile's
+# edge; with them about 11 ps behind, 988. The balance runs again after the
+# leaf trim, which moves the regions' means.
+set tile_lead 15.0
+set starts [dict create tiles "[$centre_buffer getName]/A"]
+dict for {region start} $trunk_starts {
+  dict set starts $region [lindex [pin_names [list $start]] 0]
+}
+proc balance_regions {pass} {
+  for {set round 0} {$round < 16} {incr round} {
+    update_arrivals
+    set means [dict create tiles [expr {[mean_arrival $::tile_clocks] + $::tile_latency - $::tile_lead}]]
+    dict for {region pins} $::region_registers {
+      dict set means $region [mean_arrival $pins]
+    }
+    set goal [tcl::mathfunc::max {*}[dict values $means]]
+    puts "clock balance $pass round $round: [join [lmap {name value} $means {format {%s %.1f} $name $value}] {, }] ps at SS, tiles less $::tile_lead ps"
+    set added 0
+    dict for {name mean} $means {
+      if {$mean < $goal - $::tolerance} {
+        add_stage [get_pins [dict get $::starts $name]] ${name}_delay
+        incr added
+      }
+    }
+    if {!$added} {
+      break
+    }
+    detailed_placement
+  }
+}
+balance_regions first
 
 # LEAF TRIM
 # Leaves differ by their wires and loads. A leaf whose registers come early
 # takes a stage ahead of its driver, and one whose registers come late is
-# hung one level higher.
+# hung one level higher. Up to six rounds: after three, a development tree
+# on run 013's placement still had 40 early leaves in its last round and
+# spread 52 ps at SS on the estimate, and after six 33 ps.
 proc leaf_nets {registers} {
   set nets [dict create]
   foreach pin $registers {
@@ -639,8 +727,7 @@ proc leaf_nets {registers} {
   }
   return [dict values $nets]
 }
-set all_registers [concat {*}[dict values $region_registers]]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   repair_clock_slew
   detailed_placement
   update_arrivals
@@ -678,7 +765,18 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-while {[repair_clock_slew]} {
+balance_regions second
+# Each round resizes or clones; a net whose one far pin stays over the limit
+# would be cloned for ever, so the rounds are counted.
+for {set round 0} {$round < 8} {incr round} {
+  if {![repair_clock_slew]} {
+    break
+  }
   detailed_placement
 }
 update_arrivals
+set means [dict create tiles [expr {[mean_arrival $tile_clocks] + $tile_latency}]]
+dict for {region pins} $region_registers {
+  dict set means $region [mean_arrival $pins]
+}
+puts "clock balance at the end: [join [lmap {name value} $means {format {%s %.1f} $name $value}] {, }] ps at SS (tiles at their own mean)"
