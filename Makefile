@@ -52,8 +52,11 @@ HOLD_MARGIN = 12
 # A level whose LEVEL_ECO is 1 (ulc_top_ECO) passes its routed database through the ECO
 # stage, with its margins in ps on the extracted wires and its rounds of
 # repair and routing. At 0 the stage repairs only what sign-off would fail.
+# Rounds after the first check and repair hold against ECO_LATER_HOLD_MARGIN
+# and setup against 0.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
+ECO_LATER_HOLD_MARGIN ?= 0
 ECO_ROUNDS ?= 2
 
 VIEW_STAGES = 2_floorplan.odb 3_pdn.odb 5_repair.odb 6_final.odb
@@ -87,6 +90,7 @@ $(1)_ENV = LEVEL=$(1) LEVEL_BUILD=build/$(1) LEVEL_DIR=flow/$(1) \
 
 $(1)_ECO_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
 $(1)_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+$(1)_ECO_LATER_HOLD_MARGIN ?= $(ECO_LATER_HOLD_MARGIN)
 $(1)_ECO_ROUNDS ?= $(ECO_ROUNDS)
 
 build/$(1)/synth.vars: FORCE
@@ -139,12 +143,13 @@ build/$(1)/6_3_detail_route.odb: build/$(1)/6_2_global_route.odb flow/scripts/de
 # level's ECO margins on the extracted wires (flow/scripts/eco.tcl); where
 # nothing is short, it writes the routed database unchanged.
 build/$(1)/eco.vars: FORCE
-	$$(call settings,$$@,ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS))
+	$$(call settings,$$@,ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_LATER_HOLD_MARGIN=$$($(1)_ECO_LATER_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS))
 
 build/$(1)/6_4_eco.odb: build/$(1)/6_3_detail_route.odb build/$(1)/eco.vars flow/scripts/eco.sh flow/scripts/eco.tcl \
   flow/scripts/eco_skew.tcl flow/scripts/scan_paths.tcl flow/scripts/block_hold_derates.tcl
 	$$(call run,$(1),6_4_eco,$$($(1)_ENV) $$($(1)_BACKEND_ENV) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) flow/scripts/eco.sh $$(OPENROAD))
+	  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_LATER_HOLD_MARGIN=$$($(1)_ECO_LATER_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) \
+	  flow/scripts/eco.sh $$(OPENROAD))
 
 # The database and DEF are written before extraction, which drops the
 # router's patches. The netlist and SPEF come from the same session.

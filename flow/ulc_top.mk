@@ -79,6 +79,12 @@ ulc_top_BACKEND_EXTRA = CLOCK_TREE_TCL=flow/ulc_top/clock_tree.tcl \
 ulc_top_ECO = 1
 ulc_top_ECO_SETUP_MARGIN = 10
 ulc_top_ECO_HOLD_MARGIN = 12
+# Rounds after the first repair hold under 8 ps: in run 014 the first
+# round's route took 7 ps from the endpoints that it repaired to 12 ps, and
+# the routed top read +4.993 ps at FF against the +5 ps that its hold is to
+# keep, with 7 endpoints under 10 ps. A later round changes a few nets, so
+# 8 ps leaves 3 ps for its own route.
+ulc_top_ECO_LATER_HOLD_MARGIN = 8
 
 # SCAN
 ulc_top_SCAN_FIRST = 16

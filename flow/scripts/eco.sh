@@ -12,7 +12,8 @@
 # After the last round the result is checked once more, and the newest
 # database becomes 6_4_eco.odb, unchanged where nothing was short.
 # Usage: eco.sh OPENROAD-COMMAND, with the level's environment and
-# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_ROUNDS set.
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_ROUNDS set, and
+# ECO_LATER_HOLD_MARGIN for the rounds after the first.
 set -euo pipefail
 build=$LEVEL_BUILD
 db=$build/6_3_detail_route.odb
@@ -20,9 +21,10 @@ rm -f "$build"/6_4_eco.round*
 for round in $(seq 1 $((ECO_ROUNDS + 1))); do
   # However small, each repair costs the router's pin access and four passes
   # over the whole layout (982 s at 4 threads on the tile with nothing
-  # changed), so the rounds after the first mend only what sign-off would fail.
+  # changed), so the rounds after the first mend only setup that sign-off
+  # would fail and hold under ECO_LATER_HOLD_MARGIN (0 unless set).
   if ((round > 1)); then
-    export ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
+    export ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=${ECO_LATER_HOLD_MARGIN:-0}
   fi
   echo "ECO round $round: check $db, margins $ECO_SETUP_MARGIN ps setup and $ECO_HOLD_MARGIN ps hold"
   ECO_PHASE=check ECO_ROUND=$round ECO_DB=$db ECO_SPEF=$build/6_4_eco.round$round.spef \
