@@ -153,3 +153,15 @@ hold-classes-ulc_top: build/ulc_top/$(HOLD_STAGE).odb flow/scripts/hold_classes.
 	@cat build/ulc_top/$(HOLD_STAGE).hold_classes.rpt
 
 .PHONY: hold-classes-ulc_top
+
+# CLOCK NETWORK POWER
+# The clock group of report_power for one stage's database at TT, on
+# placement estimates (flow/scripts/clock_power.tcl), to compare trees on
+# one method: make clock-power-ulc_top CLOCK_POWER_STAGE=6_1_cts
+CLOCK_POWER_STAGE ?= 6_1_cts
+
+clock-power-ulc_top: build/ulc_top/$(CLOCK_POWER_STAGE).odb flow/scripts/clock_power.tcl
+	$(ulc_top_ENV) CORNERS=tt MACRO_LIBS_TT="$(ulc_top_MACRO_LIBS_TT)" CLOCK_POWER_DB=$< \
+	  CLOCK_POWER_REPORT=build/ulc_top/$(CLOCK_POWER_STAGE).clock_power.rpt $(OPENROAD) flow/scripts/clock_power.tcl
+
+.PHONY: clock-power-ulc_top
