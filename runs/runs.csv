@@ -35,3 +35,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013,2026-12-24,ulc_top,6_2_global_route,86.4,0,12.0,0,,,same tree; 249+2 hold buffers at global route
 013,2026-12-24,ulc_tile,6_final,26.7,0,9.4,0,0,3011,scan_en hold repaired and timed in shift mode; SIGNOFF PASS
 013,2026-12-24,ulc_top,6_final,96.9,0,6.5,0,0,5129,development build at 8 threads on the balanced tree; spread 38.2 ps at SS; 1791+306+37 hold buffers; SIGNOFF PASS
+014,2026-12-24,ulc_top,6_1_cts,36.4,0,1.9,,,,development tree on run 013's placement: slew limit 35 ps before the balance and top 15 ps ahead of the tiles; spread 30.9 ps at SS on estimated wires; 1895 hold buffers
+014,2026-12-24,ulc_top,6_2_global_route,73.6,0,12.0,0,,,same development tree; 375+37 hold buffers at global route
+014,2026-12-24,ulc_tile,6_final,31.2,0,7.4,0,0,3011,release 1.1: make signoff at 12 threads from a fresh clone (0afae5b); SIGNOFF PASS and release run PASS
+014,2026-12-24,ulc_top,6_1_cts,53.0,0,9.5,,,,release 1.1 tree at 0afae5b; spread 32.1 ps at SS on estimated wires; 2149 hold buffers
+014,2026-12-24,ulc_top,6_2_global_route,85.1,0,12.0,0,,,release 1.1; 461+65 hold buffers; repeated exactly by a second build from the tree database
+014,2026-12-24,ulc_top,6_final,75.5,0,5.0,0,0,5211,release 1.1 (ECO onward at 8d27b43); spread 49.5 ps at SS; 2149+526+181 hold buffers; clock slew 49.8 ps at TT; hold at FF +4.993 ps misses the +5 ps target; SIGNOFF PASS
