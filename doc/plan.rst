@@ -683,17 +683,21 @@ gates drives 66 to 192 registers. The tree has these parts:
   The regions are then balanced against the tiles once more, and the slew
   repair runs last.
 
-On the placement of run 013 the balance ended as follows (SS, estimated
+In release 1.1 (run 014) the balance ended as follows (SS, estimated
 wires):
 
 ::
 
-    clock balance round 4: tiles 475.4, east 474.7, spine 467.8, west 475.3 ps at SS
-    register clocks round 0: 433.3 to 496.8 ps at SS, mean 460.5
-    register clocks round 2: 440.1 to 476.3 ps at SS, mean 457.1
+    clock balance first round 4: tiles 453.3, east 445.0, spine 453.4, west 448.0 ps at SS, tiles less 15.0 ps
+    register clocks round 0: 401.4 to 488.6 ps at SS, mean 452.6
+    register clocks round 5: 446.1 to 483.5 ps at SS, mean 462.8
+    clock balance at the end: tiles 468.3, east 463.1, spine 463.4, west 461.4 ps at SS (tiles at their own mean)
 
-The routed and extracted top of run 013 clocks its registers over 38.2 ps
-at SS (420.5 to 458.7 ps), against 299.5 ps in run 012.
+The regions ended 5 to 7 ps ahead of the tiles rather than 15, since a
+stage is taken only where a mean is more than 0.6 of a stage off its goal.
+The routed and extracted top of run 014 clocks its registers over 49.5 ps
+at SS (436.7 to 486.2 ps, mean 464.2), against 38.2 ps in run 013 and
+299.5 ps in run 012.
 
 The SRAM's clock pin is a sink of the spine's tree like a register. Chains
 16 to 19 are put in clock leaf order after the tree (the flops of one leaf
@@ -703,23 +707,25 @@ placed chain). Without it, 1,477 scan inputs missed hold before repair, and
 database.
 
 Hold repair may add buffers up to 10% of the instances, taps included.
-The balanced tree needed 1,791 and 2,113 hold buffers at the tree step on
-two placements of run 013 (4.7% and 5.5% of about 38,300 instances), and
-the allowance leaves room for a changed placement or tile view. The
-builder's tree of run 012 needed 6,718 at the tree step under an allowance
-of 30%. Run 013's routed top holds 2,134 hold buffers (1,791 from the tree
-step, 306 from global route and 37 from the ECO stage), by the class of
-the path that each one sits on (``make hold-classes-ulc_top``):
+The balanced trees needed 1,791 to 2,595 hold buffers at the tree step on
+the development runs of runs 013 and 014, and 2,149 in release 1.1 (4.7%
+to 6.8% of about 38,000 instances), and the allowance leaves room for a
+changed placement or tile view above the largest of them. The builder's
+tree of run 012 needed 6,718 at the tree step under an allowance of 30%.
+The routed top of release 1.1 (run 014) holds 2,856 hold buffers (2,149
+from the tree step, 526 from global route and 181 from the ECO stage), by
+the class of the path that each one sits on
+(``make hold-classes-ulc_top``):
 
-===============================  ===============
-class                            hold buffers
-===============================  ===============
-from or to a port                1,013
-across a tile's edge             550
-other                            331
-scan, across clock leaves        238
-scan, within a clock leaf        2
-===============================  ===============
+===============================  ===============  ===============
+class                            tree step        routed top
+===============================  ===============  ===============
+from or to a port                1,380            1,426
+across a tile's edge             416              870
+other                            170              320
+scan, across clock leaves        183              238
+scan, within a clock leaf        0                2
+===============================  ===============  ===============
 
 No hold buffer sits on a pipeline of the sample spine or the weight bus
 alone (the class that the script counts for them is empty).
@@ -795,8 +801,10 @@ routed layout as the final step does, whose slack equals sign-off's, and
 times it with the tiles' early derates. Where an endpoint has less than
 10 ps of setup at SS or 12 ps of hold at FF, or a pin breaks its slew
 limit, it repairs on the extracted wires in a second session and legalises
-only the new and resized cells. Rounds after the first repair only what
-sign-off would fail. On run 010's routed top the 10 ps of hold read the
+only the new and resized cells. Rounds after the first repair setup that
+sign-off would fail and, at the top, hold under 8 ps: in run 014 the first
+round's route took up to 7 ps from the endpoints that it had repaired to
+12 ps, and the routed top read +4.993 ps of hold at FF. On run 010's routed top the 10 ps of hold read the
 path of flat timing's one miss out of a tile 4.1 ps better than flat
 timing did, so it leaves flat timing about 5 ps there, the margin that the
 tile's own repairs leave inside it. The hold margin is 12 ps since the
@@ -816,7 +824,11 @@ the change (982 s at 4 threads on the routed tile with nothing changed).
 On run 013's routed top at 4 threads, the repair of 37 hold endpoints
 changed 74 nets; 76 nets were routed, all 30,575 others kept their wires,
 the route ended with no violation, and the stage took 1,416 s, where the
-full route of run 013 took 1,180 s at 8 threads. Where the incremental
+full route of run 013 took 1,180 s at 8 threads. In release 1.1 (run 014,
+12 threads) the first round repaired 224 hold endpoints with 179 buffers
+(358 nets changed, 364 routed, 31,247 kept, of which the router moved 23),
+after one retry for a pin without an access point, and the second round
+5 endpoints with 2 buffers (7 nets routed); the stage took 1,907 s. Where the incremental
 route stops on a pin without an access point (DRT-1231), the round is
 tried again with that net routed anew too, up to three tries, and then
 once with every signal net routed anew, which the log names (``INCREMENTAL
