@@ -103,7 +103,9 @@ Open on release 1.1:
 
 Both levels are signed off on release 1.1: `signoff run` ends SIGNOFF
 PASS for `ulc_tile` (26 passed) and `ulc_top` (28 passed, drc included) on
-run 014, and `signoff/pending` is empty.
+run 014. `signoff/pending` holds two rows without a colon, for release
+1.1's misses alone: hold at FF at the top (+4.993 ps against +5 ps) and
+the release run in two invocations. No sign-off item is pending.
 
 - `make signoff` ended `SIGN-OFF STEPS PASSED` in the release clone on 8d27b43 (the second invocation, above). That covers both
   sign-off runs, flat timing and its failing runs, the hand-off SDC's
