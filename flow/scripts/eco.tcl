@@ -106,6 +106,88 @@ proc wire_signatures {nets} {
   return $signatures
 }
 
+# Endpoints under the hold margin at FF, with their slack.
+proc hold_endpoints {hold_margin} {
+  set short {}
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set min [get_property $pin slack_min]
+    if {$min ne "" && $min < $hold_margin} {
+      lappend short [get_full_name $pin] $min
+    }
+  }
+  return $short
+}
+
+# EXPLICIT HOLD BUFFERS
+# The resizer times each net that it changes on its placement estimate, in
+# place of the net's extracted wire. Where it inserts a hold buffer at one
+# load of a net, the net's estimate rises (on run 014's top, from 13.3 to
+# 19.6 fF), and the other loads' hold slack rises with it although nothing on
+# their path changed: the repair counted u_tree_p1.pair_re[75]/SI mended
+# (+4.99 ps to +16.4 ps) while the routed path stayed at +4.99 ps. So each
+# endpoint that was under the hold margin before the repair, and whose worst
+# hold path after it holds no cell that the repair inserted or resized, gets
+# its delay explicitly: BUFx2 stages at its pin, one for each 10 ps short (at
+# most three), where its setup slack at SS allows 30 ps a stage above the
+# setup margin.
+proc explicit_hold_buffers {short insts_before hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set cell BUFx2_ASAP7_75t_L
+  set inserted 0
+  set endpoints 0
+  foreach {name slack} $short {
+    # An output port is left to the resizer.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay min -to $pin] {
+      foreach point [get_property $path_end points] {
+        # A port has no instance.
+        set inst [[get_property $point pin] instance]
+        if {$inst eq "NULL" || $inst eq ""} {
+          continue
+        }
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL"} {
+          continue
+        }
+        set inst_name [$db_inst getName]
+        if {![dict exists $insts_before $inst_name] ||
+            [lindex [dict get $insts_before $inst_name] 0] ne [[$db_inst getMaster] getName]} {
+          set changed 1
+        }
+      }
+    }
+    if {$changed} {
+      continue
+    }
+    set stages [expr {min(3, int(ceil(($hold_margin - $slack) / 10.0)))}]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < $setup_margin + 30.0 * $stages} {
+      puts [format "ECO explicit hold: %s at %+.3f ps of hold, its path unchanged by the repair, left as it is: %.1f ps of setup" $name $slack $setup]
+      continue
+    }
+    # The buffers stand at the pin, as the resizer's own do.
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [get_nets -of_objects $pin]
+      incr inserted
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$::env(ECO_ROUND)_$inserted -net_name eco_hold_net_$::env(ECO_ROUND)_$inserted
+    }
+    incr endpoints
+    puts [format "ECO explicit hold: %s at %+.3f ps of hold, its path unchanged by the repair: %d BUFx2 inserted; on the estimate %+.3f ps of hold, %+.1f ps of setup (%+.1f ps before)" \
+      $name $slack $stages [get_property $pin slack_min] [get_property $pin slack_max] $setup]
+  }
+  puts "ECO explicit hold: $inserted buffers at $endpoints endpoints"
+}
+
 if {$::env(ECO_PHASE) eq "check"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
@@ -140,7 +222,9 @@ global_route -start_incremental
 repair_design -verbose
 delay_capture_clocks $setup_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+set hold_short [hold_endpoints $hold_margin]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers -verbose
+explicit_hold_buffers $hold_short $insts_before $hold_margin $setup_margin
 
 # LEGALISATION OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so only new and resized cells move.
