@@ -633,6 +633,10 @@ shows it:
 - The routing-layer target in ``make targets`` reads the flow's layer
   setting and the pins, not the routed wires. The sign-off command's
   routing limits (top signal layer M7, supply up to M9) read the layout.
+- The hold-buffer count by path class (``make hold-classes-ulc_top``)
+  finds the buffers by their names (``hold*`` from the resizer,
+  ``eco_hold_*`` from the ECO's explicit step). Before run 015 it counted
+  only the first; a hold buffer of any other name is still not counted.
 - The scan simulation shifts only. Capture through the functional logic is
   not simulated, and there are no ATPG patterns.
 - The bench's port monitors are off from a shift until the next reset, as

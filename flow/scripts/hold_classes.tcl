@@ -85,7 +85,10 @@ proc path_class {start end} {
 set counts [dict create]
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]] || ![is_buffer $inst]} {
+  # The resizer names its hold buffers hold*, the ECO's explicit ones
+  # eco_hold_* (flow/scripts/eco.tcl).
+  set name [$inst getName]
+  if {!([string match hold* $name] || [string match eco_hold_* $name]) || ![is_buffer $inst]} {
     continue
   }
   set ends [ends_after [[$inst findITerm Y] getNet]]
