@@ -41,3 +41,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,2026-12-24,ulc_top,6_1_cts,53.0,0,9.5,,,,release 1.1 tree at 0afae5b; spread 32.1 ps at SS on estimated wires; 2149 hold buffers
 014,2026-12-24,ulc_top,6_2_global_route,85.1,0,12.0,0,,,release 1.1; 461+65 hold buffers; repeated exactly by a second build from the tree database
 014,2026-12-24,ulc_top,6_final,75.5,0,5.0,0,0,5211,release 1.1 (ECO onward at 8d27b43); spread 49.5 ps at SS; 2149+526+181 hold buffers; clock slew 49.8 ps at TT; hold at FF +4.993 ps misses the +5 ps target; SIGNOFF PASS
+015,2026-12-24,ulc_tile,6_final,31.2,0,7.4,0,0,3011,release 1.1: one uninterrupted make signoff at 12 threads from a fresh clone (b842221); reports equal to run 014's; SIGNOFF PASS and release run PASS
+015,2026-12-24,ulc_top,6_2_global_route,85.1,0,12.0,0,,,release 1.1 at b842221; tree and global route reports equal to run 014's; 2149+526 hold buffers
+015,2026-12-24,ulc_top,6_final,75.4,0,10.0,0,0,5211,release 1.1 at b842221; ECO with 7 explicit hold buffers in one round; 2149+526+186 hold buffers; hold at FF +9.991 ps; SIGNOFF PASS and release run PASS

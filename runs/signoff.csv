@@ -15,15 +15,15 @@ ulc_tile,timed_endpoints,13407
 ulc_tile,wire_length_um,77143.7
 ulc_top,bench_cycles_per_subcarrier,8
 ulc_top,bench_latency_cycles,23
-ulc_top,cell_area_um2,5210.73
+ulc_top,cell_area_um2,5211.1
 ulc_top,core_area_um2,115483
 ulc_top,die_area_um2,115704
 ulc_top,excepted_endpoints,0
 ulc_top,exceptions,1
-ulc_top,hold_slack_ns,0.004993
+ulc_top,hold_slack_ns,0.009991
 ulc_top,period_ns,0.943
-ulc_top,power_mw,176.579
-ulc_top,setup_slack_ns,0.07545
+ulc_top,power_mw,176.582
+ulc_top,setup_slack_ns,0.075358
 ulc_top,synth_cells,23821
 ulc_top,timed_endpoints,37935
-ulc_top,wire_length_um,484009
+ulc_top,wire_length_um,484026
