@@ -18,7 +18,8 @@ another run is named. Timing figures of the top rest on the tile's Liberty
 view and on the SRAM's typical-only view, and power and drop figures on
 the SRAM's power estimate, so all of them are estimates.
 
-Release 1.1 (run 014, record ``runs/014_release_1_1.rst``) changes the
+Release 1.1 (run 015, record ``runs/015_release_1_1_hold.rst``; run 014
+built the same tree, record ``runs/014_release_1_1.rst``) changes the
 top's clock tree, its hold buffers and the order of the top's own scan
 chains along the new clock leaves: the outline, pins, pin order, bump plan
 and chain lengths are those of run 012. The tile was built again on the
@@ -27,7 +28,7 @@ shift mode. Its timing,
 clock and power figures are in the README and the run record; the tables
 of clock figures, port slack, power and drop below are still run 012's.
 The hand-off SDC check of this section passed at the top on run 013's
-routed top and on run 014's (``make handoff``).
+routed top and on those of runs 014 and 015 (``make handoff``).
 
 Deliverables
 ============

@@ -683,8 +683,8 @@ gates drives 66 to 192 registers. The tree has these parts:
   The regions are then balanced against the tiles once more, and the slew
   repair runs last.
 
-In release 1.1 (run 014) the balance ended as follows (SS, estimated
-wires):
+In release 1.1 (run 015, whose tree step equals run 014's) the balance
+ended as follows (SS, estimated wires):
 
 ::
 
@@ -695,8 +695,8 @@ wires):
 
 The regions ended 5 to 7 ps ahead of the tiles rather than 15, since a
 stage is taken only where a mean is more than 0.6 of a stage off its goal.
-The routed and extracted top of run 014 clocks its registers over 49.5 ps
-at SS (436.7 to 486.2 ps, mean 464.2), against 38.2 ps in run 013 and
+The routed and extracted top of run 015 clocks its registers over 49.5 ps
+at SS (436.7 to 486.1 ps, mean 464.2), against 38.2 ps in run 013 and
 299.5 ps in run 012.
 
 The SRAM's clock pin is a sink of the spine's tree like a register. Chains
@@ -712,9 +712,9 @@ the development runs of runs 013 and 014, and 2,149 in release 1.1 (4.7%
 to 6.8% of about 38,000 instances), and the allowance leaves room for a
 changed placement or tile view above the largest of them. The builder's
 tree of run 012 needed 6,718 at the tree step under an allowance of 30%.
-The routed top of release 1.1 (run 014) holds 2,856 hold buffers (2,149
-from the tree step, 526 from global route and 181 from the ECO stage), by
-the class of the path that each one sits on
+The routed top of release 1.1 (run 015) holds 2,861 hold buffers (2,149
+from the tree step, 526 from global route and 186 from the ECO stage, 7
+of them explicit), by the class of the path that each one sits on
 (``make hold-classes-ulc_top``):
 
 ===============================  ===============  ===============
@@ -722,8 +722,8 @@ class                            tree step        routed top
 ===============================  ===============  ===============
 from or to a port                1,380            1,426
 across a tile's edge             416              870
-other                            170              320
-scan, across clock leaves        183              238
+other                            170              322
+scan, across clock leaves        183              241
 scan, within a clock leaf        0                2
 ===============================  ===============  ===============
 
@@ -812,6 +812,24 @@ ECO's own route takes some of it: on run 013's routed top, 37 endpoints
 repaired to 10 ps on the estimate read 5.9 ps at worst once routed and
 extracted again.
 
+The resizer times each net that it changes on its placement estimate, in
+place of the net's extracted wire. Where it puts a hold buffer at one load
+of a net, the estimate of that net's remaining wire exceeds its extracted
+wire, and the other loads' hold slack rises with it although nothing on
+their path changed. On run 014's database of its second ECO round, the
+repair took the net from ``u_tree_p1.quad_im[14]``'s QN from 13.3 fF
+extracted to 19.6 fF estimated and counted the scan input
+``u_tree_p1.pair_re[75]/SI`` mended (+4.99 to +16.4 ps), while the routed
+path stayed at +4.993 ps. The repair session therefore notes the endpoints
+under the hold margin before the repair. Each of them whose worst hold
+path after it holds no cell that the repair inserted or resized gets its
+delay explicitly: BUFx2 stages at its pin (``insert_buffer -load_pins``),
+one for each 10 ps short and at most three, where its setup slack at SS
+leaves 30 ps a stage above the setup margin. Output ports are left to the
+resizer. The log names each endpoint (``ECO explicit hold``). In release
+1.1 (run 015) the first round gave 7 endpoints one buffer each, and the
+routed top read +9.991 ps of hold at FF, at an SRAM address input.
+
 The ECO routes only what it changes. The nets whose pins changed lose
 their wires and get new guides from an incremental global route; every
 other net keeps its wires and its guides. The router then routes the nets
@@ -824,11 +842,12 @@ the change (982 s at 4 threads on the routed tile with nothing changed).
 On run 013's routed top at 4 threads, the repair of 37 hold endpoints
 changed 74 nets; 76 nets were routed, all 30,575 others kept their wires,
 the route ended with no violation, and the stage took 1,416 s, where the
-full route of run 013 took 1,180 s at 8 threads. In release 1.1 (run 014,
+full route of run 013 took 1,180 s at 8 threads. In release 1.1 (run 015,
 12 threads) the first round repaired 224 hold endpoints with 179 buffers
-(358 nets changed, 364 routed, 31,247 kept, of which the router moved 23),
-after one retry for a pin without an access point, and the second round
-5 endpoints with 2 buffers (7 nets routed); the stage took 1,907 s. Where the incremental
+of the resizer and 7 explicit ones (372 nets changed, 376 routed, 31,242
+kept, of which the router moved 23), after two retries for pins without
+an access point; the second round's check found nothing short, and the
+stage took 1,857 s. Where the incremental
 route stops on a pin without an access point (DRT-1231), the round is
 tried again with that net routed anew too, up to three tries, and then
 once with every signal net routed anew, which the log names (``INCREMENTAL
