@@ -14,8 +14,8 @@ checks are described in [doc/verification.rst](doc/verification.rst).
 
 ![Routed ulc_top](runs/ulc_top_layout.png)
 
-The picture is the top's GDS of release 1.1 (run 014, record
-`runs/014_release_1_1.rst`), routing and supply metal alone (`make
+The picture is the top's GDS of release 1.1 (run 015, record
+`runs/015_release_1_1_hold.rst`), routing and supply metal alone (`make
 picture-ulc_top`): the 16 tiles in four rows of four, mirrored in the two
 east columns, the spine between the two middle columns with the SRAM (no
 layout in the kit, so it is blank) at its north end, and the supply mesh
@@ -23,30 +23,28 @@ over all.
 
 ## Targets and results
 
-Every figure is from run 014, release 1.1: `make signoff` at 12 threads in
-a fresh clone, whose stages through detailed routing ran on commit 0afae5b
-and whose ECO stage, final step, sign-off runs and own checks ran on
-8d27b43 (record `runs/014_release_1_1.rst`), unless a row names another
-source.
+Every figure is from run 015, release 1.1: one uninterrupted `make
+signoff` at 12 threads in a fresh clone at commit b842221 (record
+`runs/015_release_1_1_hold.rst`), unless a row names another source.
 
 | target | specification | result |
 |---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +31.2 ps at SS, hold +7.4 ps at FF; top on the tile's views: setup +75.5 ps at SS, hold +4.99 ps at FF, +14.6 ps at TT, +17.7 ps at SS; both extracted, both modes |
-| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | passes: setup +65.1 ps at SS; hold at FF at the top +4.99 ps, inside a tile +7.4 ps, out of a tile +21.1 ps, into a tile +22.8 ps (at SS +17.7, +29.4, +37.1 and +95.5 ps) |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28/8 ps uncertainty, hold also at FF | tile: setup +31.2 ps at SS, hold +7.4 ps at FF; top on the tile's views: setup +75.4 ps at SS, hold +9.99 ps at FF, +16.9 ps at TT, +17.7 ps at SS; both extracted, both modes |
+| flat timing | both levels' netlists and SPEF together, setup at SS, hold at SS and FF | passes: setup +63.1 ps at SS; hold at FF at the top +10.0 ps, inside a tile +7.4 ps, out of a tile +21.1 ps, into a tile +23.0 ps (at SS +17.7, +29.4, +37.1 and +95.5 ps) |
 | throughput | 8 cycles a subcarrier (11 with 3 lanes) | 8.000, bench workload run (11.000 with 3 lanes, `make sim-lanes3` on the RTL of 21166ca) |
 | latency | 24 cycles at most (27 with 3 lanes) | 23, bench runs with beam_ready high (26 with 3 lanes, `make sim-lanes3` on the RTL of 21166ca) |
-| SLVT share | 25% of cells at most | LVT only at both levels (`make slvt-ulc_tile slvt-ulc_top`: 0 of 20,404 and 0 of 30,456 cells SLVT) |
+| SLVT share | 25% of cells at most | LVT only at both levels (`make slvt-ulc_tile slvt-ulc_top`: 0 of 20,404 and 0 of 30,461 cells SLVT) |
 | tile outline | near square, 58% at the start, M1 to M5 | 71.874 x 71.820 um, 58% at the floorplan, signals M2 to M5 |
 | top outline | near square, channels 10 um at most, M1 to M7, M8 and M9 power | 353.484 x 327.324 um, channels 8.0 um, signals M2 to M7, grid M1 to M9, 79.2% utilization |
 | pins | every interface on the south edge, frozen order | 377 pins in the order of `flow/ulc_top/pin_order.txt` (`make targets`) |
 | static IR drop | 2% per rail, 0.5% in a tile and 1.5% at the top, fed at the bumps | tile 0.179% (VDD); top 0.912% with the tiles' power counted; 1.091% summed (`make ir-sum`) |
 | clock tree | skew at the port registers 5% of the period (47.15 ps), clock slew 60 ps at TT | tile 15.0 ps and 19.8 ps; top 16.1 ps at SS (18.6 at TT, 19.6 at FF) and 49.8 ps |
 | slew | the kit's 320 ps | passes at both levels |
-| size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells (20,404 placed); top 22,696 of its own (23,821 synthesized), 30,456 placed |
+| size | about 26,000 cells a tile, 17,000 of the top's own | tile 17,306 logic cells (20,404 placed); top 22,696 of its own (23,821 synthesized), 30,461 placed |
 | power | on the workload run's activity | tile 9.26 mW a copy; top 176.58 mW in all as the sign-off command counts it, 154.09 mW of it in the 16 tiles and the SRAM |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.78% and 99.69% (sign-off's coverage check passes at both levels) |
 | sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: **SIGNOFF PASS** |
-| release | `signoff run --release` at both levels | both **SIGNOFF PASS** with the release bars: tile 28 checks passed, top 30 (lock and record among them), in the main checkout on run 014's databases |
+| release | `signoff run --release` at both levels | both **SIGNOFF PASS** with the release bars: tile 28 checks passed, top 30 (lock and record among them), at commit b842221 on run 015's databases |
 
 The top's sign-off timing rests on the tile's Liberty views, which give
 each arc from the tile's longest paths, and on the SRAM's typical-only
@@ -56,79 +54,75 @@ power estimate and are estimates too.
 
 ## Release 1.1
 
-Release 1.1 is commit 8d27b43. It recovers hold buffers at the top by a
+Release 1.1 is commit b842221. It recovers hold buffers at the top by a
 balanced register tree, built region by region from the floorplan
 (`flow/ulc_top/clock_tree.tcl`, specification section Clocking), and
 changes nothing in the RTL, the outline, the pin order or the tile's
 floorplan and pins. The tile was built again and signed off for its new
-constraints (scan enable timed in shift mode). Release 1.0 is commit
-19936e3 (below). Release 1.1's targets against release 1.0:
+constraints (scan enable timed in shift mode). Its ECO stage gives
+explicit hold buffers to endpoints that the resizer counted mended only
+on its estimate of a changed net (specification, section Clocking, the
+ECO paragraphs). Run 015 built it in one uninterrupted `make signoff`; run 014
+(commit 8d27b43, record `runs/014_release_1_1.rst`) built the same tree
+in two invocations and read +4.993 ps of hold at FF. Release 1.0 is
+commit 19936e3 (below). Release 1.1's targets against release 1.0:
 
-| item | release 1.0 (run 012) | release 1.1 (run 014) |
+| item | release 1.0 (run 012) | release 1.1 (run 015) |
 |---|---|---|
 | top registers' clock spread at SS | 299.5 ps | 49.5 ps (`port_clocks.tcl`, final report) |
-| hold buffers, tree + global route + ECO | 6,718 + 142 + 370 | 2,149 + 526 + 181 = 2,856 |
+| hold buffers, tree + global route + ECO | 6,718 + 142 + 370 | 2,149 + 526 + 186 = 2,861 (7 of the ECO's explicit) |
 | `HOLD_BUFFER_PERCENT` | 30 | 10 |
 | clock delay stages of the ECO | 3 | none |
-| setup at SS, top | +28.1 ps | +75.5 ps |
-| hold at FF, top; flat timing at the top, inside, out of and into a tile | +2.7 ps at the top | top +4.99 ps at FF (4.993, **missed** by 0.007 ps); flat timing at FF: top +4.99 ps (the same path), inside a tile +7.4 ps, out of a tile +21.1 ps, into a tile +22.8 ps |
+| setup at SS, top | +28.1 ps | +75.4 ps |
+| hold at FF, top; flat timing at the top, inside, out of and into a tile | +2.7 ps at the top | top +9.99 ps at FF; flat timing at FF: top +10.0 ps (the same path), inside a tile +7.4 ps, out of a tile +21.1 ps, into a tile +23.0 ps |
 | clock slew at TT, top | 56.8 ps | 49.8 ps |
 | port registers off the mean clock, SS / TT / FF | 36.5 / 27.8 / 22.0 ps | 16.1 / 18.6 / 19.6 ps |
-| top's placed cells | 34,611 | 30,456 |
-| power on the workload, in all and the top's own | 176.6 mW, 22.6 mW own | 176.58 mW in all (176.59 in release 1.0), 22.49 mW of the top's own; the clock network takes 5.86 mW on the workload (3.3% of all, 26% of the top's own), which run 012 did not record. By `make clock-power-ulc_top` at the tree step (TT, placement estimates, default data activity) it is 4.751 mW on release 1.0's tree and 5.957 mW on release 1.1's (estimates) |
-| scan enable | untimed | timed in shift mode at both levels: setup +4.52 ns at the top and +6.02 ns in the tile at SS, hold as in mode func |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels; release runs pass at both levels; `make handoff` wrote both folders with their SDC checks passing |
+| top's placed cells | 34,611 | 30,461 |
+| power on the workload, in all and the top's own | 176.59 mW, 22.6 mW own | 176.58 mW in all (176.592 and 176.582 mW), 22.49 mW of the top's own; the clock network takes 5.86 mW on the workload (3.3% of all, 26% of the top's own), which run 012 did not record. By `make clock-power-ulc_top` at the tree step (TT, placement estimates, default data activity) it is 4.751 mW on release 1.0's tree and 5.957 mW on release 1.1's (estimates, run 014's tree step, which run 015 repeated) |
+| scan enable | untimed | timed in shift mode at both levels: setup +4.52 ns at the top and +6.02 ns in the tile at SS, hold as in mode func. Flat timing in mode shift (run 015, not part of `make signoff`) times it from the top's pin to the tiles' scan flops: setup +3.785 ns at SS |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in one `make signoff`; release runs pass at both levels; `make handoff` wrote both folders with their SDC checks passing |
 
 Open on release 1.1:
 
-- **Hold at FF at the top is +4.993 ps, 0.007 ps short of the +5 ps
-  target.** The path is a scan hop from `u_tree_p1.quad_im[14]` to
-  `u_tree_p1.pair_re[75]/SI` across two clock leaves 43.7 ps apart at FF.
-  - Two attempts missed it. First, the ECO's first round repaired hold to
-    12 ps on its estimate and lost up to 7 ps to its own route. Second, a
-    later round at 8 ps (commit 934bc1e) counted the endpoint mended on its
-    estimate, while the routed path did not change.
-  - Sign-off passes. Flat timing reads the same +4.99 ps.
-- **The release run was not one uninterrupted `make signoff`.** Stages
-  through detailed routing ran at 0afae5b. The ECO stage onward ran at
-  8d27b43, in a second invocation in the same clone after the ECO change.
-  A second build from the tree database repeated the first invocation's
-  reports and slack exactly.
-- **Power is lower by 0.01 mW only.** The new tree's clock network costs
+- **Power is lower by 0.010 mW only.** The new tree's clock network costs
   about 1.2 mW more at the tree step (estimate), with more delay stages,
   larger leaf drivers and `ICGx5` gates. That takes back most of what the
-  4,374 fewer hold buffers saved.
+  4,369 fewer hold buffers saved. Delaying early leaves with a smaller
+  driver, rather than a `BUFx4` stage, was not tried.
+- **The ECO stage takes about 31 minutes at 12 threads** for 186 buffers.
+  The router's first iterations cover the whole layout, and each retry
+  for a pin without an access point repeats the repair and its route
+  (two retries in run 015).
 
 ## State
 
 Both levels are signed off on release 1.1: `signoff run` ends SIGNOFF
 PASS for `ulc_tile` (26 passed) and `ulc_top` (28 passed, drc included) on
-run 014. `signoff/pending` holds two rows without a colon, for release
-1.1's misses alone: hold at FF at the top (+4.993 ps against +5 ps) and
-the release run in two invocations. No sign-off item is pending.
+run 015. `signoff/pending` is empty: no sign-off item and no release 1.1
+target is open.
 
-- `make signoff` ended `SIGN-OFF STEPS PASSED` in the release clone on 8d27b43 (the second invocation, above). That covers both
+- `make signoff` ended `SIGN-OFF STEPS PASSED` in a fresh clone at
+  b842221 in one invocation (2 h 55 min at 12 threads). That covers both
   sign-off runs, flat timing and its failing runs, the hand-off SDC's
   failing run, the own targets, and the four-state and scan shift
   simulations.
-- Release runs (`signoff run signoff/NAME.toml --release`) on run 014's
-  databases, in the main checkout at 8d27b43 with run 014's
-  `runs/signoff.csv`, end SIGNOFF PASS at both levels (`lock` and `record`
-  pass). `make handoff` in the clone wrote both hand-off folders, 11 files
-  each. Each mode's SDC gave the same port slacks as the project's
-  constraints within 0.01 ps: 232 ports at the tile and 377 at the top, at
-  3 corners.
-- Least margins: hold at FF at the top +4.99 ps (above), the tile's hold
-  +7.4 ps at FF, and setup +31.2 ps in the tile. Clock slew at TT is
-  49.8 ps against 60 ps.
+- Release runs (`signoff run signoff/NAME.toml --release`) on run 015's
+  databases at b842221 with run 015's `runs/signoff.csv` end SIGNOFF PASS
+  at both levels (`lock` and `record` pass). `make handoff` in the clone
+  wrote both hand-off folders, 11 files each. Each mode's SDC gave the
+  same port slacks as the project's constraints within 0.01 ps: 232 ports
+  at the tile and 377 at the top, at 3 corners.
+- Least margins: the tile's hold +7.4 ps at FF (also the least of flat
+  timing), the top's hold +9.99 ps at FF, and setup +31.2 ps in the tile.
+  Clock slew at TT is 49.8 ps against 60 ps.
 - Hold buffers at the top by path class (`make hold-classes-ulc_top`):
-  1,426 from or to a port, 870 across a tile's edge, 320 other, 238 scan
+  1,426 from or to a port, 870 across a tile's edge, 322 other, 241 scan
   across clock leaves and 2 scan within a leaf. None sit on a pipeline of
   the sample spine or the weight bus alone.
 - RTL freeze was declared at commit 3d6c84f ("Rebalance the tile's lane
   pipeline"). One RTL change followed at commit 21166ca, for a failing
   directed run (`ready_disable`), with the bench, mutants and coverage run
-  again on it (specification, section RTL freeze). Runs 010 to 014 are
+  again on it (specification, section RTL freeze). Runs 010 to 015 are
   built from that RTL.
 
 ## Release 1.0
@@ -177,14 +171,14 @@ Debian. `.ci/run` installs the Debian packages and calls `make ci`.
 ## Own checks
 
 Each check fails when an input is missing, and each has a run on a bad
-input that must fail. States are those of run 014's `make signoff`.
+input that must fail. States are those of run 015's `make signoff`.
 
 | check | where | state |
 |---|---|---|
 | floorplan and scan targets (outline, pin edge and order, pin and routing layers, tile orientation, channels, SRAM place, keep-outs, scan flops, enables, chains, start utilization) | `flow/scripts/check_targets.tcl`, `make targets` | passes on both levels; the damaged copies fail |
-| SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,404 tile cells and 0 of 30,456 top cells SLVT; the damaged netlists fail |
+| SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,404 tile cells and 0 of 30,461 top cells SLVT; the damaged netlists fail |
 | summed static drop | `tests/targets/check_ir_sum.py`, `make ir-sum` | passes: tile 0.179% + top 0.912% = 1.091%; doctored tile reports fail as they must |
-| flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | passes: setup +65.1 ps at SS; hold at FF +4.99 ps at the top, +7.4 ps inside a tile, +21.1 ps out of a tile, +22.8 ps into a tile; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
+| flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | passes: setup +63.1 ps at SS; hold at FF +10.0 ps at the top, +7.4 ps inside a tile, +21.1 ps out of a tile, +23.0 ps into a tile; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
 | four-state simulation after reset (Icarus, RTL) | `tests/fourstate/`, `make fourstate` | passes (100 cycles, no unknown control output); fails with the reset left out |
 | scan shift simulation through every chain of the final netlists | `tests/scan/`, `make scan-ulc_tile scan-ulc_top` | tile: 4 chains of 663, 663, 663 and 662 flops pass in Icarus; top: 20 chains pass in Verilator (chains 0 to 15 of 2,651 flops through the tiles, 16 to 19 of 1,592, 1,592, 1,592 and 1,590); a netlist with one chain broken fails on that chain at both levels |
 | hand-off SDC against the project's constraints, by port slacks | `flow/scripts/handoff_sdc_check.tcl`, `make handoff`, `make handoff-sdc-bad` | passes at both levels in both modes (232 and 377 ports at 3 corners); the tile's SDC with its reference pin moved fails |
