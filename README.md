@@ -99,7 +99,9 @@ Open on release 1.1:
 Both levels are signed off on release 1.1: `signoff run` ends SIGNOFF
 PASS for `ulc_tile` (26 passed) and `ulc_top` (28 passed, drc included) on
 run 015. `signoff/pending` is empty: no sign-off item and no release 1.1
-target is open.
+target is open. Still open, without a target that fails (section Release
+1.1 above): the power recovery is 0.010 mW only, and the ECO stage takes
+about 31 minutes.
 
 - `make signoff` ended `SIGN-OFF STEPS PASSED` in a fresh clone at
   b842221 in one invocation (2 h 55 min at 12 threads). That covers both
