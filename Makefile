@@ -86,7 +86,9 @@ $(1)_ENV = LEVEL=$(1) LEVEL_BUILD=build/$(1) LEVEL_DIR=flow/$(1) \
   SDC=constraints/$(1)_func.sdc CORNERS="$(CORNERS)" FLOW_DONT_USE="$(FLOW_DONT_USE)" \
   MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS_SS="$$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_FF="$$($(1)_MACRO_LIBS_FF)" \
   MIN_ROUTING_LAYER=$$($(1)_MIN_LAYER) MAX_ROUTING_LAYER=$$($(1)_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$$($(1)_MIN_CLOCK_LAYER) \
-  PLACE_DENSITY=$$($(1)_PLACE_DENSITY) SCAN_FIRST=$$($(1)_SCAN_FIRST) SCAN_CHAINS=$$($(1)_SCAN_CHAINS)
+  PLACE_DENSITY=$$($(1)_PLACE_DENSITY) SCAN_FIRST=$$($(1)_SCAN_FIRST) SCAN_CHAINS=$$($(1)_SCAN_CHAINS) \
+  SPARE_GROUP_CELLS=$$($(1)_SPARE_GROUP_CELLS) SPARE_GROUP_SPAN=$$($(1)_SPARE_GROUP_SPAN) \
+  SPARE_DECODE_GROUPS="$$($(1)_SPARE_DECODE_GROUPS)"
 
 $(1)_ECO_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
 $(1)_ECO_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
@@ -120,7 +122,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v constraints/$(1)_func.sdc $$($(
 build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb flow/scripts/pdn.tcl $$(wildcard flow/$(1)/pdn.tcl flow/$(1)/pdn_finish.tcl)
 	$$(call run,$(1),3_pdn,$$($(1)_ENV) $$(OPENROAD) flow/scripts/pdn.tcl)
 
-build/$(1)/4_place.odb: build/$(1)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+build/$(1)/4_place.odb: build/$(1)/3_pdn.odb flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/spare_plan.tcl flow/scripts/scan_stitch.tcl
 	$$(call run,$(1),4_place,$$($(1)_ENV) $$(OPENROAD) flow/scripts/place.tcl)
 
 build/$(1)/5_repair.odb: build/$(1)/4_place.odb flow/scripts/repair.tcl

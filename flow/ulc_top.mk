@@ -36,6 +36,14 @@ ulc_top_MIN_CLOCK_LAYER = M4
 # PLACEMENT
 ulc_top_PLACE_DENSITY = 0.55
 
+# SPARE CELLS
+# One cluster for each 1,500 of the top's own cells, and for each group
+# that spans more than 60 um (half perimeter), with a decode cluster beside
+# each part's rounding registers.
+ulc_top_SPARE_GROUP_CELLS = 1500
+ulc_top_SPARE_GROUP_SPAN = 60
+ulc_top_SPARE_DECODE_GROUPS = u_egress.rounded 16
+
 # CLOCK TREE
 # The top's tree is its own (flow/ulc_top/clock_tree.tcl): a root at the
 # pin, an H of buffers to the tiles' pins, and a register tree built from

@@ -16,6 +16,11 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_cell/$tie_port] 0]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+# Placed among the level's own cells ahead of the scan stitching, which
+# puts the spare flops on the chains.
+source flow/scripts/spares.tcl
+
 # SCAN CHAINS
 source flow/scripts/scan_stitch.tcl
 

@@ -17,6 +17,12 @@ ulc_tile_MIN_CLOCK_LAYER = M4
 # PLACEMENT
 ulc_tile_PLACE_DENSITY = 0.65
 
+# SPARE CELLS
+# One cluster for each 2,000 cells, and for each group of cells that spans
+# more than 60 um (half perimeter).
+ulc_tile_SPARE_GROUP_CELLS = 2000
+ulc_tile_SPARE_GROUP_SPAN = 60
+
 # CLOCK TREE
 # One buffer at the tree's roots takes the clock port's net, so that the top's
 # wire to the tile's clock pin is common to every path inside the tile.
