@@ -261,7 +261,7 @@ ci-flow: ci-ulc_tile
 # so that one failure does not hide the others.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-ulc_top own-targets flat-timing flat-timing-bad handoff-sdc-bad checks
+SIGNOFF_STEPS = signoff-ulc_top own-targets flat-timing flat-timing-bad flat-timing-shift flat-timing-shift-bad handoff-sdc-bad checks
 
 signoff-%: handoff-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -287,6 +287,7 @@ signoff:
 
 # OTHER AREAS
 -include flow/ulc_top.mk
+-include flow/ulc_top_eco.mk
 -include tb/sim.mk
 -include flow/checks.mk
 -include tests/ci.mk

@@ -1015,6 +1015,31 @@ runs the target scripts with theirs, ``make flat-timing-bad`` the flat
 timing's). Flat timing takes sign-off's layout and per-corner SPEF of each
 level where sign-off has run, and loads one corner a session.
 
+Flat timing also runs in mode shift (``make flat-timing-shift``) on the
+shift constraints at SS and FF, and passes as in mode func only when every
+path meets setup and hold at the shift clock and uncertainties. The tiles'
+views have no arc from ``scan_en`` to their scan flops, so this is the only
+run that times ``scan_en`` from the top's port to the SE pin of every scan
+flop and clock gate in the tiles. Its least setup and hold into the tiles
+are reported on lines of their own, and the run fails when any tile copy
+has no timed path from ``scan_en``. ``make flat-timing-shift-bad`` must
+fail at SS twice, once with ``scan_en`` held low by case analysis and once
+with the period cut to the shift port budget. On release 1.1's routed
+layout (run 015, commit b842221) the run read:
+
+=========================================  ============  ============
+item                                       SS            FF
+=========================================  ============  ============
+``scan_en`` into a tile, least setup       +3,785.0 ps   +4,620.0 ps
+``scan_en`` into a tile, least hold        +321.2 ps     +204.8 ps
+whole design, least setup                  +3,785.0 ps   +4,620.0 ps
+whole design, least hold                   +17.7 ps      +7.4 ps
+=========================================  ============  ============
+
+The least setup at both corners is a ``scan_en`` path to a weight bank's
+scan flop. The least hold at each corner is the same path as in mode func,
+a path of the top's own at SS and a scan path inside a tile at FF.
+
 RTL freeze
 ==========
 

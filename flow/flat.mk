@@ -17,14 +17,15 @@ FLAT_SDC ?= constraints/ulc_top_func.sdc
 FLAT_INPUTS = $(PYTHON) flow/scripts/flat_inputs.py
 
 # One corner in a session of its own, with its verdict lines and time:
-# $(call flat_session,CORNER,OUTPUT,TOP_INPUTS,TILE_INPUTS,SDC,RUN,LEAVE_OUT)
-# where each INPUTS command prints a netlist and a SPEF.
+# $(call flat_session,CORNER,OUTPUT,TOP_INPUTS,TILE_INPUTS,SDC,RUN,LEAVE_OUT,MODE)
+# where each INPUTS command prints a netlist and a SPEF, and MODE is func
+# unless given.
 flat_session = ( top=$$($(strip $(3))) || exit 1; tile=$$($(strip $(4))) || exit 1; set -- $$top $$tile; \
   mkdir -p $(strip $(2)); \
   start=$$(date +%s); status=0; \
   FLAT_CORNER=$(strip $(1)) FLAT_OUTPUT=$(strip $(2)) FLAT_RUN="$(strip $(6))" FLAT_LIBS="$(FLAT_LIBS_$(strip $(1)))" FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) \
   FLAT_TOP_NETLIST=$$1 FLAT_TOP_SPEF=$$2 FLAT_TILE_NETLIST=$$3 FLAT_TILE_SPEF=$$4 FLAT_SDC=$(strip $(5)) \
-  FLAT_LEAVE_OUT="$(strip $(7))" $(FLAT_STA) flow/scripts/flat_timing.tcl > $(strip $(2))/flat.log 2>&1 || status=$$?; \
+  FLAT_LEAVE_OUT="$(strip $(7))" FLAT_MODE=$(or $(strip $(8)),func) $(FLAT_STA) flow/scripts/flat_timing.tcl > $(strip $(2))/flat.log 2>&1 || status=$$?; \
   grep -h '^FLAT' $(strip $(2))/flat.log || true; \
   test $$status -eq 0 || grep -q '^FLAT FAIL' $(strip $(2))/flat.log || \
   echo "FLAT FAIL $(strip $(1)) session stopped: $$(grep -m1 '^Error' $(strip $(2))/flat.log)"; \
@@ -36,6 +37,17 @@ flat-timing:
 	@failed=0; \
 	$(foreach corner,ss ff,$(call flat_session,$(corner),$(FLAT_BUILD)/$(corner),$(FLAT_INPUTS) ulc_top $(corner),\
 	  $(FLAT_INPUTS) ulc_tile $(corner),$(FLAT_SDC),routed,) || failed=1;) \
+	exit $$failed
+
+# SHIFT MODE
+# The routed run again on the shift constraints, where scan_en is free, so
+# each session also gives scan_en's least setup and hold into the tiles.
+FLAT_SHIFT_SDC ?= constraints/ulc_top_shift.sdc
+
+flat-timing-shift:
+	@failed=0; \
+	$(foreach corner,ss ff,$(call flat_session,$(corner),$(FLAT_BUILD)/shift/$(corner),$(FLAT_INPUTS) ulc_top $(corner),\
+	  $(FLAT_INPUTS) ulc_tile $(corner),$(FLAT_SHIFT_SDC),routed,,shift) || failed=1;) \
 	exit $$failed
 
 # DEVELOPMENT RUN
@@ -84,4 +96,25 @@ flat-timing-bad:
 	@grep -Eq '^FLAT ss setup inside a tile +-' $(FLAT_BUILD)/bad/period/flat.log
 	@echo "FLAT bad inputs fail as they must"
 
-.PHONY: flat-timing flat-dev-netlist flat-timing-dev flat-timing-bad
+# Two bad runs in mode shift at SS: scan_en held low by case analysis, which
+# leaves no scan_en path into a tile, and the period cut to the shift input
+# budget, which no input path can meet, scan_en's included.
+FLAT_SHIFT_CUT_PERIOD = 3000
+FLAT_SHIFT_BAD = $(FLAT_BUILD)/shift/bad
+
+flat-timing-shift-bad:
+	@mkdir -p $(FLAT_SHIFT_BAD)
+	@{ cat $(FLAT_SHIFT_SDC); echo 'set_case_analysis 0 [get_ports scan_en]'; } > $(FLAT_SHIFT_BAD)/enable_held.sdc
+	@sed -E 's/(create_clock .*-period )[0-9.]+/\1$(FLAT_SHIFT_CUT_PERIOD)/' $(FLAT_SHIFT_SDC) > $(FLAT_SHIFT_BAD)/cut_period.sdc
+	@grep -q -- '-period $(FLAT_SHIFT_CUT_PERIOD) ' $(FLAT_SHIFT_BAD)/cut_period.sdc || \
+	  { echo "FLAT FAIL no clock period to cut in $(FLAT_SHIFT_SDC)"; exit 1; }
+	@! $(call flat_session,ss,$(FLAT_SHIFT_BAD)/enable,$(FLAT_BAD_TOP),$(FLAT_INPUTS) ulc_tile ss,\
+	  $(FLAT_SHIFT_BAD)/enable_held.sdc,$(FLAT_BAD_RUN) with scan_en held low,,shift)
+	@grep -q '^FLAT FAIL ss no setup path from scan_en into ' $(FLAT_SHIFT_BAD)/enable/flat.log
+	@! $(call flat_session,ss,$(FLAT_SHIFT_BAD)/period,$(FLAT_BAD_TOP),$(FLAT_INPUTS) ulc_tile ss,\
+	  $(FLAT_SHIFT_BAD)/cut_period.sdc,$(FLAT_BAD_RUN) at $(FLAT_SHIFT_CUT_PERIOD) ps,,shift)
+	@grep -q '^FLAT FAIL ss setup' $(FLAT_SHIFT_BAD)/period/flat.log
+	@grep -Eq '^FLAT ss setup scan_en into a tile +-' $(FLAT_SHIFT_BAD)/period/flat.log
+	@echo "FLAT bad inputs in mode shift fail as they must"
+
+.PHONY: flat-timing flat-timing-shift flat-dev-netlist flat-timing-dev flat-timing-bad flat-timing-shift-bad

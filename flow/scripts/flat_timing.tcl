@@ -1,7 +1,15 @@
 set corner $::env(FLAT_CORNER)
 set output $::env(FLAT_OUTPUT)
 set run [expr {[info exists ::env(FLAT_RUN)] && $::env(FLAT_RUN) ne "" ? $::env(FLAT_RUN) : "routed"}]
-set label [expr {$run eq "routed" ? "" : " ($run)"}]
+set mode [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne "" ? $::env(FLAT_MODE) : "func"}]
+set notes {}
+if {$run ne "routed"} {
+  lappend notes $run
+}
+if {$mode ne "func"} {
+  lappend notes "mode $mode"
+}
+set label [expr {[llength $notes] ? " ([join $notes {, }])" : ""}]
 file mkdir $output
 
 # Stops the session on an input that can't be read or checked.
@@ -55,9 +63,12 @@ set constraints $::env(FLAT_SDC)
 foreach path [concat $libraries [list $top_netlist $top_spef $tile_netlist $tile_spef $constraints]] {
   need_file $path
 }
+if {$mode ni {func shift}} {
+  stop "unknown mode '$mode'"
+}
 puts "FLAT INPUT top $top_netlist $top_spef"
 puts "FLAT INPUT tile $tile_netlist $tile_spef"
-puts "FLAT INPUT constraints $constraints"
+puts "FLAT INPUT constraints $constraints, mode $mode"
 
 # LIBRARIES
 # Every threshold voltage of the corner is read, although the flow maps to
@@ -354,6 +365,47 @@ foreach {side delay} {setup max hold min} {
     }
     puts [format "FLAT %s %s port %-11s %+8.1f ps  %s -> %s" $corner $side $base [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# SCAN ENABLE
+# In mode shift the scan enable is free, and its paths run from the top's
+# port through each copy's pin to the SE pins of the copy's scan flops and
+# clock gates. The tile boundary lines leave it out, so it is timed here into
+# every copy, and a copy without a timed path stops the session.
+if {$mode eq "shift"} {
+  set enable [get_ports -quiet scan_en]
+  if {$enable eq ""} {
+    stop "no port scan_en"
+  }
+  set enable_pins {}
+  foreach tile $tiles {
+    set pin [get_pins -quiet $tile/scan_en]
+    if {$pin eq ""} {
+      stop "no pin scan_en on $tile"
+    }
+    lappend enable_pins $pin
+  }
+  foreach {side delay} {setup max hold min} {
+    set least {}
+    foreach tile $tiles pin $enable_pins {
+      set path [lindex [find_timing_paths -from $enable -through $pin -path_delay $delay -group_path_count 1 \
+        -sort_by_slack] 0]
+      if {$path eq ""} {
+        stop "no $side path from scan_en into $tile"
+      }
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+        stop "$side slack '$slack' from scan_en into $tile is not a finite number"
+      }
+      if {![llength $least] || $slack < [lindex $least 0]} {
+        set least [list $slack [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    lassign $least slack to
+    puts [format "FLAT %s %s scan_en into a tile %+8.1f ps  scan_en -> %s" $corner $side $slack $to]
+    report_checks -from $enable -through $enable_pins -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $output/${side}_scan_en.rpt
   }
 }
 
