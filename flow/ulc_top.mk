@@ -37,12 +37,19 @@ ulc_top_MIN_CLOCK_LAYER = M4
 ulc_top_PLACE_DENSITY = 0.55
 
 # SPARE CELLS
-# One cluster for each 1,500 of the top's own cells, and for each group
-# that spans more than 60 um (half perimeter), with a decode cluster beside
-# each part's rounding registers.
+# One cluster for each 1,500 of the top's own cells, and for each group of
+# at least 375 that spans more than 60 um (half perimeter), with a decode
+# cluster beside each part's rounding registers. A cell still farther than
+# 40 um from every cluster, at the ends of the channels and beside the SRAM,
+# gets one of its own. The target check holds every cell within 60 um
+# (Manhattan) of a spare of each kind: legalization moved spares up to
+# 27 um in the crowded spine on run 015's placement.
 ulc_top_SPARE_GROUP_CELLS = 1500
 ulc_top_SPARE_GROUP_SPAN = 60
+ulc_top_SPARE_GROUP_FLOOR = 375
+ulc_top_SPARE_REACH = 40
 ulc_top_SPARE_DECODE_GROUPS = u_egress.rounded 16
+ulc_top_SPARE_MAX_DISTANCE = 60
 
 # CLOCK TREE
 # The top's tree is its own (flow/ulc_top/clock_tree.tcl): a root at the

@@ -23,21 +23,21 @@ proc um {dbu_value} {
 
 # Splits nodes at the median of their longer side until each group has at
 # most count nodes and spans at most span um (half perimeter), but never
-# into halves under a quarter of count: a few cells far out in a row
-# channel are served from the next cluster rather than one of their own.
-proc bisect {nodes count span} {
+# into halves under floor nodes: a few cells far out in a row channel are
+# served from the next cluster rather than one of their own.
+proc bisect {nodes count span floor} {
   set xs [lmap node $nodes {lindex $node 1}]
   set ys [lmap node $nodes {lindex $node 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {([llength $nodes] <= $count && [um [expr {$width + $height}]] <= $span) || [llength $nodes] < $count / 2} {
+  if {([llength $nodes] <= $count && [um [expr {$width + $height}]] <= $span) || [llength $nodes] < 2 * $floor} {
     return [list $nodes]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $nodes]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
-    [bisect [lrange $sorted $half end] $count $span]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $span $floor] \
+    [bisect [lrange $sorted $half end] $count $span $floor]]
 }
 
 # The member nearest the group's centre, so that a cluster always lands
@@ -65,8 +65,38 @@ proc nearest_member {nodes} {
 
 # CLUSTER SITES
 set sites {}
-foreach group [bisect $nodes $::env(SPARE_GROUP_CELLS) $::env(SPARE_GROUP_SPAN)] {
+foreach group [bisect $nodes $::env(SPARE_GROUP_CELLS) $::env(SPARE_GROUP_SPAN) $::env(SPARE_GROUP_FLOOR)] {
   lappend sites [concat [nearest_member $group] [list $cluster_gates] [llength $group]]
+}
+
+# COVERAGE
+# Any cell farther than SPARE_REACH um from every cluster, such as one at
+# the far end of a channel or beside the SRAM, gets a cluster of its own at
+# the farthest such cell, one at a time, until none is left.
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set nearest {}
+foreach node $nodes {
+  set best Inf
+  foreach site $sites {
+    set distance [expr {abs([lindex $node 1] - [lindex $site 0]) + abs([lindex $node 2] - [lindex $site 1])}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  lappend nearest $best
+}
+while {[set worst [tcl::mathfunc::max {*}$nearest]] > $reach} {
+  set node [lindex $nodes [lsearch -exact $nearest $worst]]
+  lassign $node inst site_x site_y
+  lappend sites [list $site_x $site_y $cluster_gates reach]
+  set index 0
+  foreach node $nodes {
+    set distance [expr {abs([lindex $node 1] - $site_x) + abs([lindex $node 2] - $site_y)}]
+    if {$distance < [lindex $nearest $index]} {
+      lset nearest $index $distance
+    }
+    incr index
+  }
 }
 
 # Decode clusters: SPARE_DECODE_GROUPS holds a register name and a group
@@ -89,7 +119,7 @@ if {[info exists ::env(SPARE_DECODE_GROUPS)] && $::env(SPARE_DECODE_GROUPS) ne "
     dict incr gates $kind $count
   }
   foreach part [lsort -integer [dict keys $groups]] {
-    lappend sites [concat [nearest_member [dict get $groups $part]] [list $gates] 0]
+    lappend sites [concat [nearest_member [dict get $groups $part]] [list $gates] decode]
   }
 }
 
@@ -106,10 +136,12 @@ set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set row_height [$tie_master getHeight]
 set counts {}
+set untouchable {}
 set cluster 0
 foreach site $sites {
   lassign $site site_x site_y gates group_cells
-  puts [format "Spare cluster %d at (%.1f, %.1f) for %d cells" $cluster [um $site_x] [um $site_y] $group_cells]
+  puts [format "Spare cluster %d at (%.1f, %.1f) for %s" $cluster [um $site_x] [um $site_y] \
+    [expr {[string is integer $group_cells] ? "$group_cells cells" : $group_cells}]]
   set x $site_x
   set y $site_y
   set row_start $site_x
@@ -117,7 +149,7 @@ foreach site $sites {
   set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
   set low [odb::dbNet_create $block spare_${cluster}_low]
   [$tie findITerm L] connect $low
-  $tie setDoNotTouch 1
+  lappend untouchable $tie
   set cells [list $tie]
 
   foreach {kind count} [concat $gates $cluster_flops] {
@@ -140,7 +172,7 @@ foreach site $sites {
         [$inst findITerm SI] disconnect
         [$inst findITerm QN] connect [odb::dbNet_create $block spare_${cluster}_${kind}_${index}_q]
       } else {
-        $inst setDoNotTouch 1
+        lappend untouchable $inst
       }
       lappend cells $inst
       dict incr counts $kind
@@ -160,7 +192,12 @@ foreach site $sites {
   incr cluster
 }
 
+# The supply pins are joined before dont_touch is set, since global_connect
+# skips dont_touch cells (ODB-0383).
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 
 set spares [tcl::mathop::+ {*}[dict values $counts]]
 puts [format "Spare cells: %d clusters, %d cells and %d ties, %s" $cluster $spares $cluster $counts]
