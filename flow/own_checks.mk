@@ -62,10 +62,38 @@ channels-damaged-ulc_top:
 	grep -q 'TARGET FAIL channels: .* 0 overlaps' build/ulc_top/targets/damaged_channel_north.log
 	@echo "ulc_top floorplan with a wide channel above a tile fails as it must"
 
+# SPARE CELLS ON THE ROUTED LAYOUT
+# The target check on each level's routed database, pin access to the
+# spares included, and on a copy with damaged spare clusters, which must fail
+# on every spare item. The top's copy also loses the extra gates of one
+# decode cluster, which must fail on the decode clusters.
+SPARE_LEVELS = ulc_tile ulc_top
+ulc_top_SPARE_DAMAGES = spare_decode
+ulc_top_SPARE_ITEMS = spare_decode
+
+$(addprefix targets-spares-,$(SPARE_LEVELS)): targets-spares-%:
+	@test -f build/$*/6_final.odb || { echo "TARGET FAIL spare_pin_access: build/$*/6_final.odb is missing"; exit 1; }
+	@mkdir -p build/$*/targets
+	$(call CHECK_TARGETS,$*,route,6_final.odb) > build/$*/targets/route.log 2>&1 || { grep TARGET build/$*/targets/route.log; exit 1; }
+	@grep -h '^TARGETS' build/$*/targets/route.log
+
+$(addprefix targets-spares-damaged-,$(SPARE_LEVELS)): targets-spares-damaged-%:
+	@test -f build/$*/6_final.odb || { echo "TARGET FAIL spare_pin_access: build/$*/6_final.odb is missing"; exit 1; }
+	@mkdir -p build/$*/targets
+	$(call DAMAGE_LAYOUT,$*,$(SPARE_DAMAGES) spare_access $($*_SPARE_DAMAGES),6_final.odb,damaged_route.odb) \
+	  > build/$*/targets/damage_route.log 2>&1
+	! $(call CHECK_TARGETS,$*,route,targets/damaged_route.odb) > build/$*/targets/damaged_route.log 2>&1
+	$(call EXPECT_FAILS,build/$*/targets/damaged_route.log,$(SPARE_ITEMS) $($*_SPARE_ITEMS))
+	grep -q 'TARGET FAIL spare_pin_access: .*, [1-9][0-9]* connected without .*, [1-9][0-9]* without an access point after' \
+	  build/$*/targets/damaged_route.log
+	@grep -h 'TARGET FAIL spare' build/$*/targets/damaged_route.log
+	@echo "damaged routed $* spares fail as they must"
+
 # ALL OWN TARGETS
 # Every check runs, so that one failure does not hide the others.
 OWN_TARGETS = targets slvt-ulc_tile slvt-ulc_top slvt-damaged ir-sum ir-sum-damaged bump-check-ulc_top \
-  bump-check-damaged-ulc_top
+  bump-check-damaged-ulc_top targets-spares-ulc_tile targets-spares-ulc_top targets-spares-damaged-ulc_tile \
+  targets-spares-damaged-ulc_top
 
 own-targets:
 	@failed=; \
@@ -76,4 +104,5 @@ own-targets:
 	if [ -n "$$failed" ]; then echo "OWN TARGETS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN TARGETS PASS"
 
-.PHONY: slvt-ulc_tile slvt-ulc_top slvt-damaged ir-sum ir-sum-damaged channels-damaged-ulc_top own-targets
+.PHONY: slvt-ulc_tile slvt-ulc_top slvt-damaged ir-sum ir-sum-damaged channels-damaged-ulc_top own-targets \
+  targets-spares-ulc_tile targets-spares-ulc_top targets-spares-damaged-ulc_tile targets-spares-damaged-ulc_top

@@ -2,6 +2,9 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set level $::env(LEVEL)
 set failures 0
+if {$::env(CHECK_STAGE) ni {floorplan place route}} {
+  error "unknown stage $::env(CHECK_STAGE), not floorplan, place or route"
+}
 
 proc verdict {name ok detail} {
   global failures
@@ -192,13 +195,13 @@ if {$chain_count > 0} {
 
 # UTILIZATION
 # The starting figure is read from the floorplan database: standard cells
-# without taps over the core.
+# without taps and fill over the core.
 if {$level eq "ulc_tile"} {
   set cell_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" && ![string match CORE* [$master getType]]} continue
-    if {[string match TAPCELL* [$master getName]]} continue
+    if {[string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -387,6 +390,433 @@ if {$level eq "ulc_top"} {
       }
     }
     verdict tile_chains [expr {[llength $broken] == 0}] "chains 0 to 15 through the tiles, broken: [lrange $broken 0 4]"
+  }
+}
+
+# SPARE CELLS
+# Spares are placed after global placement, so a floorplan has none. A
+# cluster is found by its tie (spare_N_tie), and its cells by their names
+# (spare_N_KIND_I).
+proc sample {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  return " ([join [lrange $items 0 2] {, }][expr {[llength $items] > 3 ? ", ..." : ""}])"
+}
+
+proc count_difference {found plan} {
+  set differences {}
+  foreach kind [lsort -unique [concat [dict keys $found] [dict keys $plan]]] {
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+    set want [expr {[dict exists $plan $kind] ? [dict get $plan $kind] : 0}]
+    if {$have != $want} {
+      lappend differences "$kind $have of $want"
+    }
+  }
+  return $differences
+}
+
+# The port that a clock pin is reached from through buffers, inverters and
+# clock gates, or nothing where a net on the way has no driver.
+proc clock_origin {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc signal_iterms {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+if {$::env(CHECK_STAGE) ne "floorplan"} {
+  source flow/scripts/spare_plan.tcl
+  set regular_plan [dict create]
+  foreach {kind count} [concat $cluster_gates $cluster_flops] {
+    dict incr regular_plan $kind $count
+  }
+  set decode_plan $regular_plan
+  foreach {kind count} $decode_gates {
+    dict incr decode_plan $kind $count
+  }
+  set flop_kinds [dict keys $cluster_flops]
+
+  # Level cells, counted as the placement counts them: standard cells
+  # without taps, ties, fill and spares.
+  set ties [dict create]
+  set members [dict create]
+  set strays {}
+  set level_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d+)_tie$} $name -> cluster]} {
+      dict set ties $cluster $inst
+    } elseif {[regexp {^spare_(\d+)_([A-Za-z0-9]+)_(\d+)$} $name -> cluster kind index]} {
+      dict lappend members $cluster [list $kind $inst]
+    } elseif {[string match spare_* $name]} {
+      lappend strays $name
+    } elseif {[[$inst getMaster] getType] eq "CORE" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      lappend level_cells $inst
+    }
+  }
+  foreach cluster [dict keys $members] {
+    if {![dict exists $ties $cluster]} {
+      lappend strays "spare_${cluster}_* without a tie"
+    }
+  }
+  set clusters [lsort -integer [dict keys $ties]]
+
+  # Kinds and counts
+  set regular_clusters 0
+  set decode_clusters 0
+  set wrong {}
+  set totals [dict create]
+  foreach cluster $clusters {
+    set found [dict create]
+    if {[dict exists $members $cluster]} {
+      foreach member [dict get $members $cluster] {
+        lassign $member kind inst
+        dict incr found $kind
+        dict incr totals $kind
+        if {[[$inst getMaster] getName] ne "$kind$spare_flavour" && $kind ni $flop_kinds} {
+          lappend wrong "[$inst getName] is [[$inst getMaster] getName]"
+        }
+      }
+    }
+    if {[llength [count_difference $found $regular_plan]] == 0} {
+      incr regular_clusters
+    } elseif {[llength [count_difference $found $decode_plan]] == 0} {
+      incr decode_clusters
+    } else {
+      lappend wrong "cluster $cluster: [join [count_difference $found $regular_plan] {, }]"
+    }
+  }
+  set total_text {}
+  foreach kind [lsort [dict keys $totals]] {
+    lappend total_text "$kind [dict get $totals $kind]"
+  }
+  puts "Spare totals: [llength $clusters] ties, [join $total_text {, }]"
+  verdict spare_kinds [expr {[llength $clusters] > 0 && [llength $wrong] == 0 && [llength $strays] == 0}] \
+    "$regular_clusters clusters and $decode_clusters decode clusters as planned, [llength $wrong] not[sample $wrong], [llength $strays] spares outside a cluster[sample $strays]"
+
+  # Decode clusters, one for each register group
+  set decode_groups [dict create]
+  set decode_text "no decode groups set"
+  set decode_found 1
+  if {[info exists ::env(SPARE_DECODE_GROUPS)] && $::env(SPARE_DECODE_GROUPS) ne ""} {
+    lassign $::env(SPARE_DECODE_GROUPS) register group_bits
+    foreach inst $level_cells {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string first "$register\[" $name] == 0 && [regexp {^[^\[]*\[(\d+)\]} $name -> bit]} {
+        dict incr decode_groups [expr {$bit / $group_bits}]
+      }
+    }
+    set decode_text "[dict size $decode_groups] groups of $group_bits bits of $register"
+    set decode_found [expr {[dict size $decode_groups] > 0}]
+  }
+  verdict spare_decode [expr {$decode_found && $decode_clusters == [dict size $decode_groups]}] \
+    "$decode_clusters decode clusters for $decode_text"
+
+  set needed [expr {int(ceil(double([llength $level_cells]) / $::env(SPARE_GROUP_CELLS)))}]
+  verdict spare_cluster_count [expr {$regular_clusters >= $needed}] \
+    "$regular_clusters clusters for [llength $level_cells] cells ($needed at $::env(SPARE_GROUP_CELLS) cells each at least)"
+
+  # Tie-offs and open outputs
+  set off_tie {}
+  set used_outputs {}
+  set foreign {}
+  set checked_pins 0
+  foreach cluster $clusters {
+    set tie [dict get $ties $cluster]
+    set low [$block findNet spare_${cluster}_low]
+    if {$low eq "NULL"} {
+      lappend off_tie "no net spare_${cluster}_low"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$low getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {![string match spare_${cluster}_* [$inst getName]]} {
+        lappend foreign "[$inst getName] on spare_${cluster}_low"
+      }
+    }
+    foreach bterm [$low getBTerms] {
+      lappend foreign "port [$bterm getName] on spare_${cluster}_low"
+    }
+    if {$drivers ne [list "spare_${cluster}_tie/L"] || [[$tie getMaster] getName] ne "TIELOx1$spare_flavour"} {
+      lappend off_tie "spare_${cluster}_low driven by $drivers ([[$tie getMaster] getName])"
+    }
+    if {![dict exists $members $cluster]} continue
+    foreach member [dict get $members $cluster] {
+      lassign $member kind inst
+      set flop [expr {$kind in $flop_kinds}]
+      foreach iterm [signal_iterms $inst] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && (!$flop || $pin eq "D")} {
+          incr checked_pins
+          if {$net ne $low} {
+            lappend off_tie "[$inst getName]/$pin on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+          }
+        } elseif {!$flop && [$iterm isOutputSignal] && $net ne "NULL"} {
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            lappend used_outputs "[$inst getName]/$pin on [$net getName]"
+          }
+        }
+      }
+    }
+  }
+  verdict spare_ties [expr {[llength $clusters] > 0 && [llength $off_tie] + [llength $used_outputs] + [llength $foreign] == 0}] \
+    "$checked_pins inputs on their cluster's TIELOx1 net, [llength $off_tie] not[sample $off_tie], [llength $used_outputs] gate outputs used[sample $used_outputs], [llength $foreign] other loads[sample $foreign]"
+
+  # Supply pins
+  set unpowered {}
+  set spare_insts [dict values $ties]
+  foreach cluster [dict keys $members] {
+    foreach member [dict get $members $cluster] {
+      lappend spare_insts [lindex $member 1]
+    }
+  }
+  foreach inst $spare_insts {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  verdict spare_supply [expr {[llength $spare_insts] > 0 && [llength $unpowered] == 0}] \
+    "[llength $unpowered] supply pins of [llength $spare_insts] spares and ties off VDD and VSS[sample $unpowered]"
+
+  # Dont_touch
+  set touchable {}
+  set untouchable {}
+  foreach cluster $clusters {
+    if {![[dict get $ties $cluster] isDoNotTouch]} {
+      lappend touchable spare_${cluster}_tie
+    }
+    set low [$block findNet spare_${cluster}_low]
+    if {$low ne "NULL" && ![$low isDoNotTouch]} {
+      lappend touchable spare_${cluster}_low
+    }
+  }
+  foreach cluster [dict keys $members] {
+    foreach member [dict get $members $cluster] {
+      lassign $member kind inst
+      if {$kind in $flop_kinds} {
+        if {[$inst isDoNotTouch]} {
+          lappend untouchable [$inst getName]
+        }
+      } elseif {![$inst isDoNotTouch]} {
+        lappend touchable [$inst getName]
+      }
+    }
+  }
+  verdict spare_dont_touch [expr {[llength $clusters] > 0 && [llength $touchable] + [llength $untouchable] == 0}] \
+    "gates, ties and tie nets dont_touch and flops not, [llength $touchable] without[sample $touchable], [llength $untouchable] flops with[sample $untouchable]"
+
+  # Flops
+  set flops_found {}
+  set flops_wrong {}
+  foreach cluster $clusters {
+    set found {}
+    if {[dict exists $members $cluster]} {
+      foreach member [dict get $members $cluster] {
+        lassign $member kind inst
+        # The flops are free, so the repairs may size them. They are held
+        # by name and count, as scan flops of any drive.
+        if {$kind in $flop_kinds} {
+          lappend found $inst
+          if {![string match SDFH*$spare_flavour [[$inst getMaster] getName]]} {
+            lappend flops_wrong "[$inst getName] is [[$inst getMaster] getName]"
+          }
+        }
+      }
+    }
+    if {[llength $found] != [tcl::mathop::+ {*}[dict values $cluster_flops]]} {
+      lappend flops_wrong "cluster $cluster has [llength $found]"
+    }
+    lappend flops_found {*}$found
+  }
+  verdict spare_flops [expr {[llength $clusters] > 0 && [llength $flops_wrong] == 0}] \
+    "[llength $flops_found] flops spare_N_[join $flop_kinds /]_I in [llength $clusters] clusters, [llength $flops_wrong] wrong[sample $flops_wrong]"
+
+  # Clock and scan
+  set unclocked {}
+  set unchained {}
+  foreach inst $flops_found {
+    set origin [clock_origin [$inst findITerm CLK]]
+    if {$origin ne "clk"} {
+      set net [[$inst findITerm CLK] getNet]
+      lappend unclocked "[$inst getName] on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+    }
+    set si_net [[$inst findITerm SI] getNet]
+    set driven 0
+    if {$si_net ne "NULL"} {
+      foreach iterm [$si_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driven 1
+        }
+      }
+      foreach bterm [$si_net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driven 1
+        }
+      }
+    }
+    set feeds 0
+    set qn_net [[$inst findITerm QN] getNet]
+    if {$qn_net ne "NULL"} {
+      foreach load [buffered_loads $qn_net] {
+        lassign $load kind name object
+        if {($kind eq "pin" && $name eq "SI") || ($kind eq "port" && [string match scan_out* $name])} {
+          set feeds 1
+        }
+      }
+    }
+    if {!$driven || !$feeds || ![dict exists $visited [$inst getName]]} {
+      lappend unchained "[$inst getName] (SI driven $driven, QN to a chain $feeds, traced [dict exists $visited [$inst getName]])"
+    }
+  }
+  verdict spare_clock [expr {[llength $flops_found] > 0 && [llength $unclocked] == 0}] \
+    "[expr {[llength $flops_found] - [llength $unclocked]}] of [llength $flops_found] spare flops clocked from clk through the tree[sample $unclocked]"
+  verdict spare_scan [expr {[llength $flops_found] > 0 && [llength $unchained] == 0}] \
+    "[expr {[llength $flops_found] - [llength $unchained]}] of [llength $flops_found] spare flops on a scan chain[sample $unchained]"
+
+  # Distance to the nearest spare of each kind
+  # Centres in database units. Every cell is held against every kind, so a
+  # missing or moved spare shows as the distance to the next one.
+  set spots [dict create]
+  foreach cluster [dict keys $members] {
+    foreach member [dict get $members $cluster] {
+      lassign $member kind inst
+      set box [$inst getBBox]
+      dict lappend spots $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set centres {}
+  foreach inst $level_cells {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set limit [expr {[info exists ::env(SPARE_MAX_DISTANCE)] && [string is double -strict $::env(SPARE_MAX_DISTANCE)] ? $::env(SPARE_MAX_DISTANCE) : -1}]
+  set worst -1
+  set worst_text "nothing measured"
+  set far_kinds {}
+  foreach kind [lsort [dict keys $regular_plan]] {
+    if {![dict exists $spots $kind]} {
+      lappend far_kinds "$kind none"
+      continue
+    }
+    set places [dict get $spots $kind]
+    set kind_worst -1
+    set kind_index 0
+    set index 0
+    foreach {x y} $centres {
+      set nearest -1
+      foreach {spot_x spot_y} $places {
+        set distance [expr {abs($x - $spot_x) + abs($y - $spot_y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $kind_worst} {
+        set kind_worst $nearest
+        set kind_index $index
+      }
+      incr index
+    }
+    if {$kind_worst < 0} continue
+    set cell [lindex $level_cells $kind_index]
+    set text [format "%s %.1f um from %s at (%.1f, %.1f)" $kind [um $kind_worst] [$cell getName] \
+      [um [lindex $centres [expr {2 * $kind_index}]]] [um [lindex $centres [expr {2 * $kind_index + 1}]]]]
+    puts "Spare distance: $text"
+    if {[um $kind_worst] > $limit} {
+      lappend far_kinds $kind
+    }
+    if {$kind_worst > $worst} {
+      set worst $kind_worst
+      set worst_text $text
+    }
+  }
+  verdict spare_distance [expr {$limit > 0 && $worst >= 0 && [llength $far_kinds] == 0}] \
+    "largest distance to the nearest spare of a kind: $worst_text (limit [expr {$limit > 0 ? "$limit um" : "SPARE_MAX_DISTANCE not set"}]), [llength $far_kinds] kinds beyond[sample $far_kinds]"
+
+  # PIN ACCESS
+  # On the routed database every connected spare pin must hold the access
+  # point that the router chose. Open outputs get none from the router, so
+  # they are tied to probe nets of this session and pin access is run again
+  # over the whole layout, after which every spare pin must hold one.
+  if {$::env(CHECK_STAGE) eq "route"} {
+    set unrouted {}
+    set open_pins {}
+    set spare_pins 0
+    foreach inst $spare_insts {
+      foreach iterm [signal_iterms $inst] {
+        incr spare_pins
+        if {[$iterm getNet] eq "NULL"} {
+          lappend open_pins $iterm
+        } elseif {[llength [$iterm getPrefAccessPoints]] == 0} {
+          lappend unrouted "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set probe 0
+    foreach iterm $open_pins {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect [odb::dbNet_create $block access_probe_[incr probe]]
+      $inst setDoNotTouch $kept
+    }
+    # The router stops on a pin without access (DRT-0073), and the log
+    # names the pin.
+    set unreached {}
+    if {[catch {source $::env(FASTROUTE_TCL); pin_access -verbose 0} message]} {
+      set unreached [list "pin_access stopped with $message"]
+    } else {
+      foreach inst $spare_insts {
+        foreach iterm [signal_iterms $inst] {
+          if {[llength [$iterm getPrefAccessPoints]] == 0} {
+            lappend unreached "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
+    verdict spare_pin_access [expr {$spare_pins > 0 && [llength $unrouted] + [llength $unreached] == 0}] \
+      "$spare_pins signal pins of spares, [llength $open_pins] open, [llength $unrouted] connected without the router's access point[sample $unrouted], [llength $unreached] without an access point after pin_access[sample $unreached]"
   }
 }
 
