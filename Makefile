@@ -149,7 +149,7 @@ build/$(1)/eco.vars: FORCE
 	$$(call settings,$$@,ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_LATER_HOLD_MARGIN=$$($(1)_ECO_LATER_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS))
 
 build/$(1)/6_4_eco.odb: build/$(1)/6_3_detail_route.odb build/$(1)/eco.vars flow/scripts/eco.sh flow/scripts/eco.tcl \
-  flow/scripts/eco_skew.tcl flow/scripts/scan_paths.tcl flow/scripts/block_hold_derates.tcl
+  flow/scripts/pin_access_guard.tcl flow/scripts/eco_skew.tcl flow/scripts/scan_paths.tcl flow/scripts/block_hold_derates.tcl
 	$$(call run,$(1),6_4_eco,$$($(1)_ENV) $$($(1)_BACKEND_ENV) ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_LATER_HOLD_MARGIN=$$($(1)_ECO_LATER_HOLD_MARGIN) ECO_ROUNDS=$$($(1)_ECO_ROUNDS) \
 	  flow/scripts/eco.sh $$(OPENROAD))

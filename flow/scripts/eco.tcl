@@ -285,6 +285,27 @@ if {[info exists ::env(ECO_REROUTE_PINS)]} {
     }
   }
 }
+
+# KEPT WIRES THAT STRAND A PIN
+# The router splits a wire at each worker edge. Where an edge crossed a
+# pin's M2 shape just ahead of its access points, the wire ends on the pin
+# with a 9 nm stub beyond the edge (SDFHx1 D, SI and SE on run 015's top).
+# The first route never rebuilds that worker from its wires, but this
+# route's first iterations do, and the worker then holds the pin without an
+# access point and stops with DRT-1231. Such nets lose their wires here.
+source flow/scripts/pin_access_guard.tcl
+foreach hazard [pin_access_guard_scan $block] {
+  lassign $hazard name pin layer point access shifts
+  if {[lsearch -exact $rerouted $name] >= 0} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+  puts "ECO round $round: $pin ends a kept $layer wire at ($point) short of its access points (worker shifts $shifts), net $name routed again"
+}
 puts "ECO round $round: $moved instances new, moved or resized, $changed nets changed, [llength $rerouted] more for pin access"
 
 # NETS TO ROUTE
