@@ -256,13 +256,15 @@ ci-flow: ci-ulc_tile
 
 # SIGN-OFF
 # Every level is built to GDS and its hand-off views, the tile first, and
-# each level's whole sign-off run follows, then the project's own checks.
+# each level's whole sign-off run follows, then the metal-only ECO of the
+# top (flow/ulc_top_eco.mk) with its own sign-off, then the project's own
+# checks.
 # The tile's sign-off runs beside the top's build, which needs only the
 # tile's views; its output follows once the top is built. Every step runs,
 # so that one failure does not hide the others.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-ulc_top own-targets flat-timing flat-timing-bad flat-timing-shift flat-timing-shift-bad handoff-sdc-bad checks
+SIGNOFF_STEPS = signoff-ulc_top signoff-ulc_top_eco eco-locked-bench-fails own-targets flat-timing flat-timing-bad flat-timing-shift flat-timing-shift-bad handoff-sdc-bad checks
 
 signoff-%: handoff-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -297,3 +299,4 @@ signoff:
 -include flow/view_hold.mk
 -include flow/own_checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk

@@ -3,7 +3,7 @@
 # build, and the SPEF is extracted again from the routed database, one
 # corner a session.
 HANDOFF_ROOT ?= build/handoff
-HANDOFF_LEVELS ?= ulc_tile ulc_top
+HANDOFF_LEVELS ?= ulc_tile ulc_top ulc_top_eco
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 4
@@ -45,7 +45,7 @@ handoff_check = missing=0; \
 handoff_sdc_check = ( mkdir -p $(4); \
   for role in hand-off project; do \
     if [ $$role = hand-off ]; then tool="$(HANDOFF_STA)"; sdc=$(3); against=; \
-    else tool="$(HANDOFF_OPENROAD)"; sdc=constraints/$(1)_$(2).sdc; against=$(4)/hand-off.slacks; fi; \
+    else tool="$(HANDOFF_OPENROAD)"; sdc=constraints/$(or $($(1)_SDC_NAME),$(1))_$(2).sdc; against=$(4)/hand-off.slacks; fi; \
     status=0; \
     $($(1)_ENV) CORNERS="$(HANDOFF_CORNERS)" MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
       HANDOFF_FOLDER=$(HANDOFF_ROOT)/$(1) HANDOFF_CHECK_MODE=$(2) HANDOFF_CHECK_ROLE=$$role HANDOFF_CHECK_SDC=$$sdc HANDOFF_CHECK_TABLE=$(4)/$$role.slacks \
@@ -77,7 +77,7 @@ $(HANDOFF_ROOT)/$(1)/$(1).v: build/$(1)/6_final.v
 # The project's SDC sources the sign-off tool's file for at_mean_arrival. The
 # hand-off copy names the register that at_mean_arrival picks on the routed
 # layout at the three corners, so that it reads without that file.
-$(HANDOFF_ROOT)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc build/$(1)/6_final.odb \
+$(HANDOFF_ROOT)/$(1)/$(1)_%.sdc: constraints/$$(or $$($(1)_SDC_NAME),$(1))_%.sdc build/$(1)/6_final.odb \
   $$(foreach corner,$$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/$(1)_$$(corner).spef) \
   $$(sort $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_TT) $$($(1)_MACRO_LIBS_FF)) flow/scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_ROOT)/logs
@@ -117,7 +117,7 @@ handoff-check-$(1):
 .PHONY: handoff-folder-$(1) handoff-check-$(1) handoff-sdc-check-$(1)
 endef
 
-$(foreach level,ulc_tile ulc_top,$(eval $(call handoff_rules,$(level))))
+$(foreach level,ulc_tile ulc_top ulc_top_eco,$(eval $(call handoff_rules,$(level))))
 
 handoff: $(addprefix handoff-folder-,$(HANDOFF_LEVELS))
 

@@ -40,7 +40,8 @@ if {[info commands ::ord::get_db] ne ""} {
   }
 }
 read_verilog $netlist
-if {[catch {link_design $level} linked] || $linked eq "0"} {
+set top [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : $level}]
+if {[catch {link_design $top} linked] || $linked eq "0"} {
   stop "$level does not link: $linked"
 }
 
