@@ -1,4 +1,3 @@
-"""Splice the routed wiring of the changed nets into the patched DEF."""
 import sys
 
 
