@@ -6,9 +6,10 @@ Before design work the plan was reviewed against the requirements alone.
 Concrete cases were worked through it, its budgets were recomputed, and only
 faults shown by a failing case were entered. Each changed the plan, and no
 requirement was eased. Cases C1 to C4 came from later work on alignment,
-restarts and register effects. The figures in the fix column are those of
-the built design, given in the Jalori-ULC specification. S is the compute
-start of a swap.
+restarts and register effects, and cases E1 to E5 from the review of the
+spare cells and the metal-only change of release 1.2. The figures in the
+fix column are those of the built design, given in the Jalori-ULC
+specification. S is the compute start of a swap.
 
 The last column names the testbench runs that cover the case, by the names
 under which they are selected (``workload``, ``backpressure``, ``resets``,
@@ -112,3 +113,48 @@ runs are described in the Jalori-ULC verification, section Runs.
      - ``configuration`` and ``workload``: STATUS polled and timed across
        both kinds of switch, TABLE_IN_USE refused, the other table rewritten
        in traffic
+   * - E1
+     - A spare flop that is ``dont_touch`` stops the top's tree script,
+       which disconnects each sink's clock pin in its drive step, and also
+       the tile's tree builder, the scan stitching and an ECO (ODB-0370).
+     - high
+     - Spare gates and ties are ``dont_touch``, spare flops are not. The
+       flops are clocked from the level's clock before the tree is built
+       and stitched into the chains like every other register.
+     - The base's tree and scan steps with the spares in, the target
+       check's count of spare flops, and the scan shift simulation
+   * - E2
+     - The bench reads ``tests/cases/`` from the project's root, so an ECO
+       sign-off with the unpatched bench reads the locked vectors and fails
+       on 1,312 beam parts at 0x8000.
+     - high
+     - The bench's patch points it at the patched copy's cases, and the
+       ECO's sign-off configuration names the patched RTL, bench and cases.
+     - The ECO's sign-off bench and gate simulation pass, and the locked
+       bench run on the ECO's netlist fails as it must
+   * - E3
+     - The change is a 16-input function of each part, not one bit, and no
+       comparison of fan-in cones isolates it in a flat netlist whose gate
+       and net names are counters.
+     - medium
+     - The patch is written by hand on the release's own data nets
+       (``d0 | (d15 & ~(d14 | ... | d1))``) and mapped onto spares by
+       script.
+     - The ECO's equivalence check against the patched RTL
+   * - E4
+     - The router moves neighbouring nets and clock trunks, and a spare
+       that the router cannot reach cannot be moved under ``base_layers``.
+     - high
+     - The changed nets are routed with every other net held as a special
+       net, and the target check asks for an access point on every spare
+       pin of the routed base.
+     - The ECO's ``[frozen]`` figures (rerouted nets equal to the ECO's own)
+       and the target check on the routed base
+   * - E5
+     - No beam at SHIFT 12 can reach -32,768, since the tree sum is at most
+       2^26 in magnitude, so a test at SHIFT 12 alone never saturates.
+     - medium
+     - Directed beams round to exactly -32,768 and below it at SHIFT 0 and
+       10, for both polarizations and I and Q, with one at SHIFT 12 at its
+       most negative beam.
+     - The patched bench's directed section

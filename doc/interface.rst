@@ -165,7 +165,19 @@ bits of ``beam_data``   contents
 
 The values are ``y(pol, d)`` of the Jalori-ULC specification, section
 Function and formats, with the SHIFT value that belongs to the subcarrier's
-symbol (section Effect points). ``beam_sym`` and ``beam_prb`` are high
+symbol (section Effect points). The two builds of release 1.2 differ in
+one value only:
+
+===============================  ==========================================
+build                            a beam that rounds to -32,768 or below
+===============================  ==========================================
+base (``build/ulc_top``)          leaves as -32,768 (0x8000)
+ECO (``build/ulc_top_eco``)       leaves as -32,767 (0x8001)
+===============================  ==========================================
+
+Every other value, the positive bound of 32,767, the rounding, SHIFT, the
+latency, the throughput, the ports and the registers are the same in both.
+A beam at SHIFT 12 never reaches -32,768, so the builds agree there. ``beam_sym`` and ``beam_prb`` are high
 only on beat 0 and mark the subcarrier as its input beat 0 did. With
 ``ant_sym`` on beat 0, both are high. ``beam_valid`` may fall between beats,
 for example with LANES = 3 or when the FIFO is empty, and the latency bound

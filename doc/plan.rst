@@ -84,7 +84,12 @@ forms the exact complex product ``x*w`` (``re = xI*wI - xQ*wQ``,
 - the beam ``y(pol, d) = sat16(rne_s(Y))`` with s = SHIFT (0 to 12), which
   is ``sat16(Y)`` for s = 0.
 
-The beam index is ``8*pol + d``.
+The beam index is ``8*pol + d``. In release 1.2's base, as in the releases
+before it, ``sat16`` clamps to -32,768 and 32,767. Release 1.2's metal-only
+ECO (section Spare cells and metal-only changes) makes it symmetric, so a
+beam that rounds to -32,768 or below leaves as -32,767 (0x8001) and can be
+negated or conjugated downstream in 16 bits. No beam at s = 12 reaches
+-32,768, since Y is at most 2^26 in magnitude.
 
 Word widths
 -----------
@@ -946,6 +951,150 @@ Sign-off reads the feed points from ``signoff/ulc_top.bumps.toml``, which is
 written from the built grid by ``make bump-plan-ulc_top`` and compared with it
 by ``make bump-check-ulc_top``. A tile is fed over its own M5 pins from the
 top's grid, so its drop adds to the top's at the tile's pins.
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells from release 1.2 on, so that a late
+functional fix can be made in metal alone. They are placed in clusters
+after global placement, among the level's own cells
+(``flow/scripts/spares.tcl``, with the cluster in
+``flow/scripts/spare_plan.tcl``), and detailed placement legalizes them with
+the rest.
+
+Cluster
+-------
+
+A cluster holds the gates that a metal-only fix usually needs, one flop and
+its own tie cell:
+
+==========================================  =====  ==================================
+kind                                        count  serves
+==========================================  =====  ==================================
+``INVx2``, ``BUFx2``                        2, 2   polarity, a weak driver
+``NAND2x1``, ``NOR2x1``                     2, 2   two-input logic
+``AND2x2``, ``OR2x2``                       1, 1   two-input logic without inversion
+``NAND4xp75``, ``NOR4xp75``                 1, 2   wide decodes
+``AND4x1``, ``OR4x1``                       1, 1   wide decodes without inversion
+``AOI21x1``, ``OAI21x1``                    1, 1   and-or and or-and terms
+``AOI22x1``, ``OAI22x1``                    1, 1   two-term selects
+``AO22x1``                                  1      a multiplexer with one inverter
+``XOR2x1``, ``XNOR2x1``                     1, 1   parity, compare, conditional invert
+``SDFHx1``                                  1      a register, on a scan chain
+``TIELOx1``                                 1      ties every spare input low
+==========================================  =====  ==================================
+
+A decode cluster adds two ``NOR4xp75``, so that one cluster holds a 16-input
+zero detect (four zero detects, their NAND, two inverters and an OAI21).
+The top places one beside each of the four parts' rounding registers
+(``u_egress.rounded``, 16 bits a part), where a change of the beam
+saturation would land.
+
+Every spare input is tied low through the cluster's tie and every gate
+output is open. The gates and the tie are ``dont_touch``, so no repair sizes
+or removes them, and an ECO lifts it from each spare that it takes. The
+flops are not ``dont_touch``, because a ``dont_touch`` flop stops the tree
+builders and the scan stitching (ODB-0370). Each flop is clocked from the
+level's clock and scan enable before the tree is built, so it is a balanced
+sink of its region's tree, and the scan stitching puts it on a chain with
+its data input tied low. Scan therefore stays full.
+
+Spacing
+-------
+
+A spare gate at SS takes 25 to 35 ps with a few fF of load (``NOR4xp75``
+35.0 ps, ``NAND4xp75`` 25.5 ps and ``OAI21x1`` 24.4 ps on the top's
+rounding stage, section Release 1.2 ECO). The weakest spare, the
+``NOR4xp75`` rise, slows by about 6.5 ps for each fF, and M2 and M3 carry
+about 0.17 fF a micron, so a spare's output wire costs about 1.1 ps a
+micron. A typical fix of two levels (about 60 ps) on a path with 100 ps of
+slack then leaves about 20 ps for wire above a 20 ps margin, which is about
+18 um of output wire. Clusters are therefore spread so that a level's cells
+lie within about 20 um of a cluster where its logic is dense.
+
+Clusters are placed by bisecting the level's own cells (not taps or ties)
+at the median of the longer side until each group holds at most
+SPARE_GROUP_CELLS cells and spans at most SPARE_GROUP_SPAN um (half
+perimeter), and a cluster is placed at the member nearest the group's
+centre. A group is not split into halves under a quarter of
+SPARE_GROUP_CELLS, so a few port cells far out in a row channel are served
+from the next cluster. The clusters thus follow the cells, in proportion to
+their number in the spine, the side channels and the row channels, and
+never stand over a tile or a keep-out.
+
+========================  ============  ============
+setting                   tile          top
+========================  ============  ============
+SPARE_GROUP_CELLS         2,000         1,500
+SPARE_GROUP_SPAN          60 um         60 um
+decode clusters           none          4
+========================  ============  ============
+
+Metal-only ECO flow
+-------------------
+
+A functional change to a frozen release is made on its routed top
+(``build/ulc_top/6_final.odb``), which stays as it is, and its RTL and test
+changes are patches in ``eco/`` that make applies to a copy under
+``build/eco/src``. The ECO's steps (``flow/ulc_top_eco.mk``) are:
+
+- The patch script (``eco/saturation.tcl``) lists the new logic as gates
+  of the spare kinds on the release's own nets, since no tool computes a
+  functional patch, and the flat top's gate and net names are counters.
+  ``flow/scripts/eco_spares.tcl`` maps each gate onto the free spare of its
+  kind nearest the mean place of its sources and loads, lifts its
+  ``dont_touch``, takes its inputs off the tie and rewires the named
+  register pins. Every changed net loses its wires. No cell is added,
+  moved or resized, fill included, and a changed clock net stops the step.
+- ``flow/scripts/eco_route.tcl`` reads the patched DEF in a scratch session
+  and makes every other net a special net, its wires turned into special
+  shapes, because the router moves the wires of neighbouring nets and
+  clock trunks whatever their wire type. It then routes the changed nets
+  alone, on M2 to M4.
+- ``flow/scripts/eco_splice.py`` puts the changed nets' new wiring into the
+  patched DEF, and the database built from it passes through the top's
+  final step, GDS and views as a level of its own (``build/ulc_top_eco``).
+
+The ECO's sign-off configuration (``signoff/ulc_top_eco.toml``) includes
+the top's limits, gives the patched RTL's synthesis as ``files.synth`` and
+names the patched bench and cases. Its ``[frozen]`` table starts from the
+base's routed top and keeps the ports, pins, pin order, outline, placement,
+base layers and clock tree, and the layers from V4 up. Its goals allow no
+cell added, removed, moved or resized. The masks that change are M1 (via
+landings), V1, M2, V2, M3, V3 and M4.
+
+Release 1.2 ECO
+---------------
+
+The ECO of release 1.2 makes the beam saturation symmetric (section
+Weights, partial sums and beams). In the RTL this is ``BEAM_MIN`` of
+``ulc_egress`` (``eco/egress.patch``). In gates it is wider than it looks,
+because the old comparison reads only the upper bits of the 28-bit sum,
+while the new bound also needs the lower 15 bits to be zero. A result of
+0x8000 can only come from a sum at or below -32,768, so on the data nets
+d0 to d15 of a part's 16 rounding registers the new bit 0 is
+``d0 | (d15 & ~(d14 | ... | d1))``, and every other bit is unchanged. Each
+part takes four ``NOR4xp75`` (zero detects of d14 to d1, the last one also
+taking ~d15, with its fourth input left on the tie), a ``NAND4xp75`` over
+them, an ``INVx2`` on d15 and on d0, and a ``NAND2x1`` of the NAND4 and
+~d0 whose output drives bit 0's register. That is 32 spares for the four
+parts, taken from the decode cluster beside each part where it has them.
+
+The patch adds three levels to the rounding stage. The least setup slack
+at ``rounded[*]/D`` in release 1.1 (run 015) was 124 ps (part 1), and the
+three levels take about 85 ps at SS with the spares a few microns from
+their pins, so the ECO keeps about 35 ps there against the 20 ps that its
+setup is to keep. The other three parts keep over 80 ps.
+
+The patched model, cases and bench are ``eco/model.patch``,
+``eco/cases.patch`` and ``eco/bench.patch``. The cases add directed beams
+that round to exactly -32,768 and below it, at SHIFT 0 and at SHIFT 10 (the
+largest SHIFT at which the word widths let a beam reach -32,768), for both
+polarizations and I and Q, and one at SHIFT 12 at its most negative beam,
+which does not saturate. The patched bench reads the copy's cases. The
+locked cases hold 651 beam words (1,312 parts) at 0x8000 that the ECO turns
+into 0x8001, so ``make eco-locked-bench-fails`` runs the locked bench on the
+ECO's netlist and passes only when it fails on those words alone.
 
 Vt policy
 =========

@@ -595,6 +595,27 @@ is missing.
      - the top with its 16 tiles as netlists and SPEF in sta, one corner a
        session, setup and hold at SS and FF
      - one tile copy read without its SPEF, and the period cut to 600 ps
+   * - flat timing in mode shift (``make flat-timing-shift``)
+     - the same flat design with the shift SDC, and ``scan_en``'s own least
+       setup and hold into the tiles' pins
+     - ``scan_en`` held low by case analysis, which leaves no path into a
+       tile, and the period cut to 3,000 ps
+   * - spare cells (``make targets``, ``targets-spares-ulc_tile``,
+       ``targets-spares-ulc_top``)
+     - each cluster's kinds and counts, decode clusters, cluster count,
+       tie-offs, supply pins, ``dont_touch``, spare flops by name and count,
+       clocked and on a chain, the largest distance from a cell to a spare
+       of each kind, and on the routed layout an access point on every
+       spare pin
+     - damaged copies: a spare gate removed, an input off its tie, a
+       ``dont_touch`` cleared and one set on a flop, a flop removed, a flop
+       off the clock and off its chain, a supply pin open, a cluster moved
+       away, a stored access point cleared, a decode cluster removed
+   * - ECO's locked bench (``make eco-locked-bench-fails``)
+     - the locked bench and cases on the ECO's final netlist with the
+       tiles' netlists, which must fail, and only on beam words whose parts
+       go from 0x8000 to 0x8001
+     - a passing log, and a log with another difference
    * - bump plan (``make bump-check-ulc_top``)
      - the feed points written again from the built grid and compared with
        the committed ones
@@ -639,6 +660,16 @@ shows it:
   only the first; a hold buffer of any other name is still not counted.
 - The scan simulation shifts only. Capture through the functional logic is
   not simulated, and there are no ATPG patterns.
+- The spare distance is measured between cell centres, and the check does
+  not verify that a decode cluster stands beside its own register group.
+  The access check shows that a spare pin can be reached, not that a later
+  change can route to it.
+- The bench stops after 12 errors a run, so the locked bench on the ECO
+  counts at most 12 changed words a run (48 on the patched RTL in four
+  runs), not all 651.
+- The ECO's mapping script (``flow/scripts/eco_spares.tcl``) has no test of
+  its own. Its result is judged by the ECO's sign-off: equivalence with the
+  patched RTL, the patched bench on the gate netlist and ``[frozen]``.
 - The bench's port monitors are off from a shift until the next reset, as
   the interface specification gives the ports no meaning there. A fault
   whose only sign lies in that window, such as a port that drives a value
