@@ -395,8 +395,8 @@ if {$level eq "ulc_top"} {
 
 # SPARE CELLS
 # Spares are placed after global placement, so a floorplan has none. A
-# cluster is found by its tie (spare_N_tie), and its cells by their names
-# (spare_N_KIND_I).
+# cluster's cells are found by their names (spare_N_KIND_I), and each
+# spare's tie by its own (spare_N_KIND_I_tie, on net spare_N_KIND_I_low).
 proc sample {items} {
   if {[llength $items] == 0} {
     return ""
@@ -477,8 +477,8 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
   set level_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^spare_(\d+)_tie$} $name -> cluster]} {
-      dict set ties $cluster $inst
+    if {[regexp {^(spare_\d+_[A-Za-z0-9]+_\d+)_tie$} $name -> spare]} {
+      dict set ties $spare $inst
     } elseif {[regexp {^spare_(\d+)_([A-Za-z0-9]+)_(\d+)$} $name -> cluster kind index]} {
       dict lappend members $cluster [list $kind $inst]
     } elseif {[string match spare_* $name]} {
@@ -487,12 +487,22 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
       lappend level_cells $inst
     }
   }
+  set spares_named {}
   foreach cluster [dict keys $members] {
-    if {![dict exists $ties $cluster]} {
-      lappend strays "spare_${cluster}_* without a tie"
+    foreach member [dict get $members $cluster] {
+      set name [[lindex $member 1] getName]
+      lappend spares_named $name
+      if {![dict exists $ties $name]} {
+        lappend strays "$name without its tie"
+      }
     }
   }
-  set clusters [lsort -integer [dict keys $ties]]
+  foreach spare [dict keys $ties] {
+    if {$spare ni $spares_named} {
+      lappend strays "${spare}_tie without its spare"
+    }
+  }
+  set clusters [lsort -integer [dict keys $members]]
 
   # Kinds and counts
   set regular_clusters 0
@@ -523,7 +533,7 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
   foreach kind [lsort [dict keys $totals]] {
     lappend total_text "$kind [dict get $totals $kind]"
   }
-  puts "Spare totals: [llength $clusters] ties, [join $total_text {, }]"
+  puts "Spare totals: [llength $clusters] clusters, [dict size $ties] ties, [join $total_text {, }]"
   verdict spare_kinds [expr {[llength $clusters] > 0 && [llength $wrong] == 0 && [llength $strays] == 0}] \
     "$regular_clusters clusters and $decode_clusters decode clusters as planned, [llength $wrong] not[sample $wrong], [llength $strays] spares outside a cluster[sample $strays]"
 
@@ -555,30 +565,32 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
   set foreign {}
   set checked_pins 0
   foreach cluster $clusters {
-    set tie [dict get $ties $cluster]
-    set low [$block findNet spare_${cluster}_low]
-    if {$low eq "NULL"} {
-      lappend off_tie "no net spare_${cluster}_low"
-      continue
-    }
-    set drivers {}
-    foreach iterm [$low getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        lappend drivers "[$inst getName]/[[$iterm getMTerm] getName]"
-      } elseif {![string match spare_${cluster}_* [$inst getName]]} {
-        lappend foreign "[$inst getName] on spare_${cluster}_low"
-      }
-    }
-    foreach bterm [$low getBTerms] {
-      lappend foreign "port [$bterm getName] on spare_${cluster}_low"
-    }
-    if {$drivers ne [list "spare_${cluster}_tie/L"] || [[$tie getMaster] getName] ne "TIELOx1$spare_flavour"} {
-      lappend off_tie "spare_${cluster}_low driven by $drivers ([[$tie getMaster] getName])"
-    }
-    if {![dict exists $members $cluster]} continue
     foreach member [dict get $members $cluster] {
       lassign $member kind inst
+      set name [$inst getName]
+      if {![dict exists $ties $name]} {
+        continue
+      }
+      set tie [dict get $ties $name]
+      set low [$block findNet ${name}_low]
+      if {$low eq "NULL"} {
+        lappend off_tie "no net ${name}_low"
+        continue
+      }
+      set drivers {}
+      foreach iterm [$low getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        } elseif {[$iterm getInst] ne $inst} {
+          lappend foreign "[[$iterm getInst] getName] on ${name}_low"
+        }
+      }
+      foreach bterm [$low getBTerms] {
+        lappend foreign "port [$bterm getName] on ${name}_low"
+      }
+      if {$drivers ne [list "${name}_tie/L"] || [[$tie getMaster] getName] ne "TIELOx1$spare_flavour"} {
+        lappend off_tie "${name}_low driven by $drivers ([[$tie getMaster] getName])"
+      }
       set flop [expr {$kind in $flop_kinds}]
       foreach iterm [signal_iterms $inst] {
         set pin [[$iterm getMTerm] getName]
@@ -586,18 +598,18 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
         if {[$iterm isInputSignal] && (!$flop || $pin eq "D")} {
           incr checked_pins
           if {$net ne $low} {
-            lappend off_tie "[$inst getName]/$pin on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+            lappend off_tie "$name/$pin on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
           }
         } elseif {!$flop && [$iterm isOutputSignal] && $net ne "NULL"} {
           if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-            lappend used_outputs "[$inst getName]/$pin on [$net getName]"
+            lappend used_outputs "$name/$pin on [$net getName]"
           }
         }
       }
     }
   }
   verdict spare_ties [expr {[llength $clusters] > 0 && [llength $off_tie] + [llength $used_outputs] + [llength $foreign] == 0}] \
-    "$checked_pins inputs on their cluster's TIELOx1 net, [llength $off_tie] not[sample $off_tie], [llength $used_outputs] gate outputs used[sample $used_outputs], [llength $foreign] other loads[sample $foreign]"
+    "$checked_pins inputs on their own spare's TIELOx1 net, [llength $off_tie] not[sample $off_tie], [llength $used_outputs] gate outputs used[sample $used_outputs], [llength $foreign] other loads[sample $foreign]"
 
   # Supply pins
   set unpowered {}
@@ -623,13 +635,13 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
   # Dont_touch
   set touchable {}
   set untouchable {}
-  foreach cluster $clusters {
-    if {![[dict get $ties $cluster] isDoNotTouch]} {
-      lappend touchable spare_${cluster}_tie
+  dict for {spare tie} $ties {
+    if {![$tie isDoNotTouch]} {
+      lappend touchable [$tie getName]
     }
-    set low [$block findNet spare_${cluster}_low]
+    set low [$block findNet ${spare}_low]
     if {$low ne "NULL" && ![$low isDoNotTouch]} {
-      lappend touchable spare_${cluster}_low
+      lappend touchable ${spare}_low
     }
   }
   foreach cluster [dict keys $members] {

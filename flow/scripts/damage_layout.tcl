@@ -149,7 +149,7 @@ proc rewire {iterm net} {
 
 if {"spare_gate" in $damages} {
   set inst [find_inst spare_1_NAND2x1_0]
-  set low [$block findNet spare_1_low]
+  set low [$block findNet spare_1_NAND2x1_0_low]
   $inst setDoNotTouch 0
   $low setDoNotTouch 0
   odb::dbInst_destroy $inst
@@ -200,7 +200,7 @@ if {"spare_supply" in $damages} {
 if {"spare_far" in $damages} {
   set sites {}
   foreach inst [$block getInsts] {
-    if {[regexp {^spare_(\d+)_tie$} [$inst getName] -> cluster]} {
+    if {[regexp {^spare_(\d+)_INVx2_0$} [$inst getName] -> cluster]} {
       lappend sites $cluster {*}[$inst getLocation]
     }
   }
@@ -231,7 +231,7 @@ if {"spare_far" in $damages} {
       set moved $first
     }
   }
-  set tie [find_inst spare_${moved}_tie]
+  set tie [find_inst spare_${moved}_INVx2_0]
   lassign [$tie getLocation] x y
   set core [$block getCoreArea]
   set margin [expr {4 * [$block getDbUnitsPerMicron]}]
@@ -254,14 +254,14 @@ if {"spare_decode" in $damages} {
   if {$cluster eq ""} {
     error "no decode cluster to damage"
   }
-  set low [$block findNet spare_${cluster}_low]
-  $low setDoNotTouch 0
   foreach index {2 3} {
     set inst [find_inst spare_${cluster}_NOR4xp75_$index]
+    set low [$block findNet spare_${cluster}_NOR4xp75_${index}_low]
+    $low setDoNotTouch 0
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
+    $low setDoNotTouch 1
   }
-  $low setDoNotTouch 1
 }
 
 # On a routed layout, one input loses the router's access point, and one

@@ -125,18 +125,22 @@ if {[info exists ::env(SPARE_DECODE_GROUPS)] && $::env(SPARE_DECODE_GROUPS) ne "
 
 # CLUSTERS
 # A cluster's cells are set down in rows about 3 um long from its site,
-# and detailed placement legalizes them. Every input is tied low through
-# the cluster's own tie cell and every gate output stays open. The gates
-# and the tie are dont_touch, so that no repair sizes or removes them. The
+# and detailed placement legalizes them. Each spare has a tie cell of its
+# own beside it, which holds every input low (the flop's data input alone),
+# so that an ECO that takes a spare leaves its tie without a load and
+# touches no other spare's wiring. Every gate output stays open. The gates
+# and the ties are dont_touch, so that no repair sizes or removes them. The
 # flops are not: the tree builder and the scan stitching must reach them.
-# They are clocked from the level's clock and scan enable, with data tied
-# low, and the scan stitching puts them on the chains.
+# They are clocked from the level's clock and scan enable, and the scan
+# stitching puts them on the chains.
 set tie_master [$db findMaster TIELOx1$spare_flavour]
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set row_height [$tie_master getHeight]
 set counts {}
 set untouchable {}
+set tie_nets {}
+set ties 0
 set cluster 0
 foreach site $sites {
   lassign $site site_x site_y gates group_cells
@@ -145,12 +149,7 @@ foreach site $sites {
   set x $site_x
   set y $site_y
   set row_start $site_x
-
-  set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
-  set low [odb::dbNet_create $block spare_${cluster}_low]
-  [$tie findITerm L] connect $low
-  lappend untouchable $tie
-  set cells [list $tie]
+  set cells {}
 
   foreach {kind count} [concat $gates $cluster_flops] {
     set master [$db findMaster $kind$spare_flavour]
@@ -158,27 +157,33 @@ foreach site $sites {
       error "no spare cell $kind$spare_flavour"
     }
     for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$index]
+      set name spare_${cluster}_${kind}_$index
+      set inst [odb::dbInst_create $block $master $name]
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      set low [odb::dbNet_create $block ${name}_low]
+      [$tie findITerm L] connect $low
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect $low
         }
       }
       if {[string match SDF* $kind]} {
-        [$inst findITerm CLK] disconnect
+        foreach pin {CLK SE SI} {
+          [$inst findITerm $pin] disconnect
+        }
         [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm SE] disconnect
         [$inst findITerm SE] connect $scan_enable_net
-        [$inst findITerm SI] disconnect
-        [$inst findITerm QN] connect [odb::dbNet_create $block spare_${cluster}_${kind}_${index}_q]
+        [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_q]
       } else {
         lappend untouchable $inst
       }
-      lappend cells $inst
+      lappend untouchable $tie
+      lappend tie_nets $low
+      lappend cells $inst $tie
       dict incr counts $kind
+      incr ties
     }
   }
-  $low setDoNotTouch 1
 
   foreach inst $cells {
     if {[um [expr {$x - $row_start}]] > 3.0} {
@@ -191,6 +196,9 @@ foreach site $sites {
   }
   incr cluster
 }
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 
 # The supply pins are joined before dont_touch is set, since global_connect
 # skips dont_touch cells (ODB-0383).
@@ -200,4 +208,4 @@ foreach inst $untouchable {
 }
 
 set spares [tcl::mathop::+ {*}[dict values $counts]]
-puts [format "Spare cells: %d clusters, %d cells and %d ties, %s" $cluster $spares $cluster $counts]
+puts [format "Spare cells: %d clusters, %d cells and %d ties, %s" $cluster $spares $ties $counts]
