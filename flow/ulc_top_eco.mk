@@ -2,9 +2,10 @@
 # The patch (eco/saturation.tcl) is mapped onto the free spares of the
 # top's routed database (build/ulc_top/6_final.odb), which stays as it is.
 # Only the changed nets are routed, with every other net held as a special
-# net in a scratch session, and their wiring is spliced into the patched
-# DEF. The database built from that DEF then passes through the top's
-# final stage, so that the ECO has the same files as a level.
+# net in a scratch session, their wiring is spliced into the patched DEF,
+# and the router's checker looks at them once more. The database built
+# from that DEF then passes through the top's final stage, so that the ECO
+# has the same files as a level.
 ECO_BUILD = build/ulc_top_eco
 ECO_BASE = build/ulc_top/6_final.odb
 ECO_SCRIPT = eco/saturation.tcl
@@ -24,16 +25,11 @@ $(ECO_BUILD)/1_patch.odb $(ECO_BUILD)/1_patch.def $(ECO_BUILD)/eco_nets.txt &: $
 	$(call run,ulc_top_eco,1_patch,$(ulc_top_eco_ENV) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=build/ulc_top/6_final.spef \
 	  ECO_PATCH=$(ECO_SCRIPT) $(OPENROAD) flow/scripts/eco_spares.tcl)
 
-$(ECO_BUILD)/2_route.def: $(ECO_BUILD)/1_patch.def $(ECO_BUILD)/eco_nets.txt flow/scripts/eco_route.tcl flow/ulc_top_eco.mk
-	$(call run,ulc_top_eco,2_route,$(ulc_top_eco_ENV) $(OPENROAD) flow/scripts/eco_route.tcl)
-	@test ! -s $(ECO_BUILD)/2_route.drc.rpt || { echo "ECO route left violations in $(ECO_BUILD)/2_route.drc.rpt"; exit 1; }
-
-$(ECO_BUILD)/3_spliced.def: $(ECO_BUILD)/1_patch.def $(ECO_BUILD)/2_route.def $(ECO_BUILD)/eco_nets.txt flow/scripts/eco_splice.py
-	$(call run,ulc_top_eco,3_splice,$(PYTHON) flow/scripts/eco_splice.py $(ECO_BUILD)/1_patch.def $(ECO_BUILD)/2_route.def \
-	  $(ECO_BUILD)/eco_nets.txt $@)
-
-$(ECO_BUILD)/3_eco.odb: $(ECO_BUILD)/3_spliced.def flow/scripts/eco_database.tcl
-	$(call run,ulc_top_eco,3_database,$(ulc_top_eco_ENV) $(OPENROAD) flow/scripts/eco_database.tcl)
+# Route, splice, database and the router's checker, up to three tries
+# (flow/scripts/eco_route.sh).
+$(ECO_BUILD)/3_eco.odb: $(ECO_BUILD)/1_patch.def $(ECO_BUILD)/eco_nets.txt flow/scripts/eco_route.sh flow/scripts/eco_route.tcl \
+  flow/scripts/eco_splice.py flow/scripts/eco_database.tcl flow/scripts/eco_drc.tcl flow/ulc_top_eco.mk
+	$(call run,ulc_top_eco,2_route,$(ulc_top_eco_ENV) flow/scripts/eco_route.sh "$(OPENROAD)" $(PYTHON))
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef &: $(ECO_BUILD)/3_eco.odb \
   flow/scripts/final.tcl flow/scripts/port_clocks.tcl flow/scripts/clock_arrival.tcl

@@ -32,11 +32,11 @@ figure = "cells_resized"
 max = 0
 
 # The ECO's own nets: the 64 data nets that gain a load, the 32 new gate
-# outputs and the tie nets of the four decode clusters whose spares it
-# takes. Any other rerouted net, a clock net among them, fails.
+# outputs and the ties of the 32 spares that it takes, which lose their
+# wires. Any other rerouted net, a clock net among them, fails.
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 128
 
 [[mode]]
 name = "func"

@@ -6,21 +6,23 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(ECO_BUILD)/3_spliced.def
 set block [ord::get_db_block]
 
-# The spares that the patch left free stay dont_touch for the next change.
+# The spares that the patch left free, and their ties, stay dont_touch for
+# the next change.
 set free 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [string match SDF* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![string match spare_* [$inst getName]] || [string match SDF* $master]} {
     continue
   }
-  set used 0
+  set loaded 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set used 1
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set loaded 1
     }
   }
-  if {!$used} {
+  if {[string match TIE* $master] ? $loaded : !$loaded} {
     $inst setDoNotTouch 1
-    incr free
+    incr free [expr {![string match TIE* $master]}]
   }
 }
 puts "ECO database: $free spares left free"

@@ -281,15 +281,25 @@ foreach rewire $rewires {
 }
 
 # WIRES
-# Every changed net loses its wires and is routed again on its own. The
-# rest keep theirs.
-set names [lsort [dict keys $changed]]
+# Every changed net loses its wires and is routed again on its own, except
+# the ties of the taken spares, which are left without a load and so
+# without wires. The rest keep theirs.
+set names {}
+set emptied {}
+foreach name [lsort [dict keys $changed]] {
+  set net [dict get $changed $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    lappend emptied $name
+  } else {
+    lappend names $name
+  }
+}
 foreach name $names {
   if {[[dict get $changed $name] getSigType] eq "CLOCK"} {
     error "the patch changes the clock net $name"
   }
 }
-foreach name $names {
+foreach name [concat $names $emptied] {
   set wire [[dict get $changed $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -298,7 +308,8 @@ foreach name $names {
 set file [open $output/eco_nets.txt w]
 puts $file [join $names \n]
 close $file
-puts [format "ECO patch: %d spares taken, %d nets to route" [llength $used_spares] [llength $names]]
+puts [format "ECO patch: %d spares taken, %d nets to route, %d ties left without a load" [llength $used_spares] \
+  [llength $names] [llength $emptied]]
 
 write_db $output/1_patch.odb
 write_def $output/1_patch.def
