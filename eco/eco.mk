@@ -88,17 +88,23 @@ ECO_LOCKED_NAME = $(if $(filter rtl,$(ECO_LOCKED_ON)),rtl,$(subst /,_,$(basename
 ECO_LOCKED_DIR = $(ECO_DIR)/locked/$(ECO_LOCKED_NAME)
 ECO_LOCKED_TIMEOUT ?= 1200
 
+# The whole top's netlist with 16 tiles' netlists compiled 7 of 305 files
+# in 55 minutes with the bench's -O3 and two jobs, so the netlist is built
+# as the scan simulation builds the top (Verilator's default optimization)
+# with more jobs.
+ECO_LOCKED_JOBS ?= 8
+
 # The clock gate of a netlist takes its model from the Liberty with the
 # other cells, so only the SRAM keeps the bench's own model there.
 ifeq ($(ECO_LOCKED_ON),rtl)
 ECO_LOCKED_INPUTS = $(ECO_DIR)/rtl.stamp
 ECO_LOCKED_SOURCES = $(SIM_MODELS) $(addprefix $(ECO_SRC)/,$(SIM_RTL))
-ECO_LOCKED_FLAGS =
+ECO_LOCKED_FLAGS = $(SIM_FLAGS)
 else
 ECO_LOCKED_INPUTS = $(ECO_LOCKED_ON) $(ECO_LOCKED_TILE) $(ECO_LOCKED_DIR)/cells.v
 ECO_LOCKED_SOURCES = $(SIM_DIR)/models/fakeram7_2048x39.v $(ECO_LOCKED_DIR)/cells.v rtl/ulc_pkg.sv $(ECO_LOCKED_TILE) \
   $(ECO_LOCKED_ON)
-ECO_LOCKED_FLAGS = -Wno-lint -Wno-style
+ECO_LOCKED_FLAGS = --binary --timing -j $(ECO_LOCKED_JOBS) --top-module ulc_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 endif
 
 $(ECO_LOCKED_DIR)/cells.v: $(ECO_LOCKED_ON) $(ECO_LOCKED_TILE) tests/scan/cell_models.py
@@ -108,7 +114,7 @@ $(ECO_LOCKED_DIR)/cells.v: $(ECO_LOCKED_ON) $(ECO_LOCKED_TILE) tests/scan/cell_m
 
 $(ECO_LOCKED_DIR)/obj/Vulc_tb: $(SIM_MODELS) $(ECO_LOCKED_INPUTS) $(SIM_BENCH)
 	@mkdir -p $(ECO_LOCKED_DIR)
-	verilator $(SIM_FLAGS) $(ECO_LOCKED_FLAGS) --Mdir $(ECO_LOCKED_DIR)/obj -o Vulc_tb $(ECO_LOCKED_SOURCES) $(SIM_BENCH) \
+	verilator $(ECO_LOCKED_FLAGS) --Mdir $(ECO_LOCKED_DIR)/obj -o Vulc_tb $(ECO_LOCKED_SOURCES) $(SIM_BENCH) \
 	  > $(ECO_LOCKED_DIR)/build.log 2>&1 || { tail -n 40 $(ECO_LOCKED_DIR)/build.log; exit 1; }
 
 # Every run goes ahead, and the verdict reads all the logs together.
