@@ -965,8 +965,8 @@ the rest.
 Cluster
 -------
 
-A cluster holds the gates that a metal-only fix usually needs, one flop and
-its own tie cell:
+A cluster holds the gates that a metal-only fix usually needs and one
+flop, each with a tie cell of its own:
 
 ==========================================  =====  ==================================
 kind                                        count  serves
@@ -981,18 +981,22 @@ kind                                        count  serves
 ``AO22x1``                                  1      a multiplexer with one inverter
 ``XOR2x1``, ``XNOR2x1``                     1, 1   parity, compare, conditional invert
 ``SDFHx1``                                  1      a register, on a scan chain
-``TIELOx1``                                 1      ties every spare input low
+``TIELOx1``                                 23     one for each spare, its inputs low
 ==========================================  =====  ==================================
 
 A decode cluster adds two ``NOR4xp75``, so that one cluster holds a 16-input
-zero detect (four zero detects, their NAND, two inverters and an OAI21).
+zero detect (four zero detects, their NAND, two inverters and a NAND2).
 The top places one beside each of the four parts' rounding registers
 (``u_egress.rounded``, 16 bits a part), where a change of the beam
 saturation would land.
 
-Every spare input is tied low through the cluster's tie and every gate
-output is open. The gates and the tie are ``dont_touch``, so no repair sizes
-or removes them, and an ECO lifts it from each spare that it takes. The
+Every spare input is tied low through the spare's own tie and every gate
+output is open. A spare that an ECO takes leaves its tie without a load,
+so the ECO touches no other spare's wiring. A tie shared by a cluster had
+to be routed again for each spare taken from it, and on run 016's top the
+new route met a held wire at a spare's pin (section Metal-only ECO flow).
+The gates and the ties are ``dont_touch``, so no repair sizes or removes
+them, and an ECO lifts it from each spare that it takes. The
 flops are not ``dont_touch``, because a ``dont_touch`` flop stops the tree
 builders and the scan stitching (ODB-0370). Each flop is clocked from the
 level's clock and scan enable before the tree is built, so it is a balanced
@@ -1022,13 +1026,53 @@ from the next cluster. The clusters thus follow the cells, in proportion to
 their number in the spine, the side channels and the row channels, and
 never stand over a tile or a keep-out.
 
-========================  ============  ============
-setting                   tile          top
-========================  ============  ============
-SPARE_GROUP_CELLS         2,000         1,500
-SPARE_GROUP_SPAN          60 um         60 um
-decode clusters           none          4
-========================  ============  ============
+A group is split only while both halves keep at least SPARE_GROUP_FLOOR
+cells, and any cell still farther than SPARE_REACH um from every cluster
+then gets a cluster of its own, placed at the farthest such cell, one at a
+time. The target check holds every cell within SPARE_MAX_DISTANCE um
+(Manhattan) of a spare of each kind, which leaves room for legalization.
+In the tile the clusters follow from the cell count alone. At the top the
+bisection gives clusters in proportion to the cells of the spine and the
+side channels, and the reach adds clusters at the ends of the channels, in
+the row channels and beside the SRAM, where the top's few cells lie far
+from the rest.
+
+===========================  ============  ============
+setting                      tile          top
+===========================  ============  ============
+SPARE_GROUP_CELLS            2,000         1,500
+SPARE_GROUP_SPAN             60 um         60 um
+SPARE_GROUP_FLOOR            500           375
+SPARE_REACH                  20 um         40 um
+SPARE_MAX_DISTANCE           25 um         60 um
+decode clusters              none          4
+===========================  ============  ============
+
+Count and area
+--------------
+
+On the placements of run 016 (development), with the settings above and a
+tie for each spare:
+
+====================================  ==============  ==================
+figure                                tile            top
+====================================  ==============  ==================
+clusters                              16              61 (4 decode)
+spare cells and ties                  368 and 368     1,411 and 1,411
+spare area, ties included             63.7 um2        244.8 um2
+share of the level's own cell area    2.1%            5.6%
+largest distance to a spare           21.4 um         38.6 um
+====================================  ==============  ==================
+
+The locked cell ceiling counts the synthesized netlist, so the spares
+count against the room left in the floorplan instead. At the top, the
+spine (50 um wide between the middle tile columns) holds 3,851 um2 of the
+top's own cells and 170.7 um2 of spares and ties (4.4% more cell area
+there), the side channels 26.2 and 16.3 um2 beside 266 and 243 um2 of own
+cells, and the row channels 31.6 um2 beside 23.4 um2 of own cells, most of
+it placed there by the reach rule. The row channels' soft blockages steer
+global placement only, and the spares are set down after it, so they do
+not keep the reach rule's clusters out.
 
 Metal-only ECO flow
 -------------------
@@ -1043,8 +1087,9 @@ changes are patches in ``eco/`` that make applies to a copy under
   functional patch, and the flat top's gate and net names are counters.
   ``flow/scripts/eco_spares.tcl`` maps each gate onto the free spare of its
   kind nearest the mean place of its sources and loads, lifts its
-  ``dont_touch``, takes its inputs off the tie and rewires the named
-  register pins. Every changed net loses its wires. No cell is added,
+  ``dont_touch``, takes its inputs off its tie and rewires the named
+  register pins. Every changed net loses its wires, and the ties of the
+  taken spares are left without a load. No cell is added,
   moved or resized, fill included, and a changed clock net stops the step.
 - ``flow/scripts/eco_route.tcl`` reads the patched DEF in a scratch session
   and makes every other net a special net, its wires turned into special
@@ -1054,6 +1099,15 @@ changes are patches in ``eco/`` that make applies to a copy under
 - ``flow/scripts/eco_splice.py`` puts the changed nets' new wiring into the
   patched DEF, and the database built from it passes through the top's
   final step, GDS and views as a level of its own (``build/ulc_top_eco``).
+- Before that, the router's own checker runs over the changed nets with
+  every net ordinary again (``flow/scripts/eco_drc.tcl``). The router does
+  not hold the end-of-line and corner rules against the special shapes, and
+  on run 016's top it left 8 such markers between changed and held wires.
+  The held wires near each marker are then held 9 nm wider and the changed
+  nets routed again, up to three tries (``flow/scripts/eco_route.sh``). On
+  that top the second try cleared every marker on a data net, and the one
+  left lay between a held wire and the route of a shared tie at a spare's
+  pin, which the spares' own ties remove.
 
 The ECO's sign-off configuration (``signoff/ulc_top_eco.toml``) includes
 the top's limits, gives the patched RTL's synthesis as ``files.synth`` and
@@ -1074,8 +1128,9 @@ while the new bound also needs the lower 15 bits to be zero. A result of
 0x8000 can only come from a sum at or below -32,768, so on the data nets
 d0 to d15 of a part's 16 rounding registers the new bit 0 is
 ``d0 | (d15 & ~(d14 | ... | d1))``, and every other bit is unchanged. Each
-part takes four ``NOR4xp75`` (zero detects of d14 to d1, the last one also
-taking ~d15, with its fourth input left on the tie), a ``NAND4xp75`` over
+part takes four ``NOR4xp75`` (zero detects of d14 to d1, the last one
+taking ~d15 on its two other inputs, so that none stays on its tie), a
+``NAND4xp75`` over
 them, an ``INVx2`` on d15 and on d0, and a ``NAND2x1`` of the NAND4 and
 ~d0 whose output drives bit 0's register. That is 32 spares for the four
 parts, taken from the decode cluster beside each part where it has them.
