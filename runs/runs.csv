@@ -44,3 +44,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,2026-12-24,ulc_tile,6_final,31.2,0,7.4,0,0,3011,release 1.1: one uninterrupted make signoff at 12 threads from a fresh clone (b842221); reports equal to run 014's; SIGNOFF PASS and release run PASS
 015,2026-12-24,ulc_top,6_2_global_route,85.1,0,12.0,0,,,release 1.1 at b842221; tree and global route reports equal to run 014's; 2149+526 hold buffers
 015,2026-12-24,ulc_top,6_final,75.4,0,10.0,0,0,5211,release 1.1 at b842221; ECO with 7 explicit hold buffers in one round; 2149+526+186 hold buffers; hold at FF +9.991 ps; SIGNOFF PASS and release run PASS
+016,2026-12-25,ulc_tile,6_final,31.2,0,2.4,0,0,3064,development at 7b7d814: first spare script (16 clusters; 368 spares on one tie a cluster); no ECO stage; hold at FF +2.4 ps on a scan input
+016,2026-12-25,ulc_tile,6_final,31.2,0,9.9,0,0,3064,development: the same tile through the timing ECO stage at 10 ps of hold (32 endpoints; second round nothing short)
+016,2026-12-25,ulc_top,6_2_global_route,87.4,0,12.2,0,,,development at 7b7d814: 50 spare clusters; 1709+332 hold buffers
+016,2026-12-25,ulc_top,6_final,102.5,0,11.1,0,0,5310,development: timing ECO routed in one try after the pin access guard (910 s at 8 threads); 1709+332+449 hold buffers
+016,2026-12-25,ulc_top_eco,6_final,24.5,0,11.8,0,8,5310,development: metal-only ECO on shared ties; 32 spares; 100 nets on M2 to M4; equiv bench gatesim frozen pass; 8 checker markers on changed nets; grid fails on open spare supply pins

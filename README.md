@@ -94,6 +94,47 @@ Open on release 1.1:
   for a pin without an access point repeats the repair and its route
   (two retries in run 015).
 
+## Release 1.2, in progress
+
+Release 1.2 adds spare cells to both levels and a metal-only ECO of the
+top on them: beam outputs saturate symmetrically, so a beam that rounds to
+-32,768 or below leaves as -32,767 (0x8001). Main holds its whole flow, but
+release 1.2 is **not signed off**: the one uninterrupted `make signoff` at
+one commit that builds the base and the ECO and signs both off has not run
+yet. Release 1.1 (commit b842221) is the signed-off release until then.
+
+- **Spare cells** (`flow/scripts/spares.tcl`, specification section Spare
+  cells and metal-only changes): clusters of 22 gates and a scan flop,
+  each with a tie of its own, placed among each level's own cells after
+  global placement, with a decode cluster beside each of the top's four
+  rounding-register groups.
+  Gates and ties are `dont_touch`, flops are free, clocked and on the
+  chains. The target check holds their kinds, counts, tie-offs, supply
+  pins, distance and, on the routed layout, pin access.
+- **The ECO** (`eco/`, `flow/ulc_top_eco.mk`, `signoff/ulc_top_eco.toml`):
+  the RTL, model, cases and bench change by patches applied to a copy in
+  `build/eco/src`; the patch is written as 32 spare gates on the routed
+  top's own data nets and mapped by script, and its 96 nets are routed on
+  M2 to M4 with every other net held and checked by the router's own
+  checker. `make handoff` writes its views in `build/handoff/ulc_top_eco`.
+- **Run 016** (development build, record
+  `runs/016_spares_eco_development.rst`): the tile with spares and its new
+  timing ECO stage read +31.2 ps of setup and +9.9 ps of hold; the top's
+  timing ECO routed in one try (910 s at 8 threads) after the DRT-1231
+  cause was found and removed; the metal-only ECO kept +24.5 ps of setup at
+  SS on its slowest part, with no cell added, moved or resized, and its
+  sign-off's equivalence with the patched RTL, bench, gate simulation,
+  timing and `[frozen]` passed. Its grid check failed on the first spare
+  script's open supply pins, and its routing check on 8 end-of-line and
+  corner markers between changed and held wires, which the router does
+  not hold against the held nets' special shapes. Both are fixed in the
+  flow since (supply pins joined, a tie for each spare, the route checked
+  and repeated), and the fixed flow has not yet run through the ECO's
+  sign-off.
+- Flat timing in mode shift is now part of `make signoff`, with
+  `scan_en`'s own least setup and hold into the tiles (+3,785.0 ps setup at
+  SS and +204.8 ps hold at FF on run 015's layout).
+
 ## State
 
 Both levels are signed off on release 1.1: `signoff run` ends SIGNOFF
@@ -139,7 +180,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs, for both levels, `signoff run --only lock,design,bench,mutants,coverage`;
+It runs, for both levels, `signoff run --only lock,design,bench,mutants,coverage`,
+and for the ECO the patched bench on the patched RTL;
 the bench built with three lanes; the model's self-test; the tile's flow
 through global placement with its constraint, placement and supply checks;
 `signoff run --early` on both levels; and the floorplan and scan target
@@ -147,7 +189,9 @@ check with its failing runs on damaged layouts. Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | both levels from RTL to GDS and hand-off views, their whole sign-off runs, and every own check |
+| `make signoff` | both levels from RTL to GDS and hand-off views, their whole sign-off runs, the top's metal-only ECO with its own sign-off, and every own check |
+| `make handoff-ulc_top_eco`, `make signoff-ulc_top_eco` | the metal-only ECO on the routed top, its views, and its sign-off |
+| `make eco-bench`, `make eco-locked-bench-fails` | the patched bench on the patched RTL, and the locked bench on the ECO's netlist, which must fail on the changed beams alone |
 | `make all` | the tile from RTL to GDS and its hand-off views |
 | `make handoff-ulc_top` | the top from RTL to GDS and its hand-off views, on the tile's views |
 | `make handoff` | one folder a level under `build/handoff` with GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and the SDC of each mode (standalone, checked against the project's constraints by port slacks), checked for a missing or empty file (see `doc/integration.rst`) |
@@ -158,6 +202,7 @@ check with its failing runs on damaged layouts. Other targets:
 | `make report-psum-ulc_top` | the partial-sum paths from the outer tiles |
 | `make own-targets` | every target script and its failing run on a bad input |
 | `make flat-timing`, `make flat-timing-bad` | flat timing of both levels at SS and FF, and its failing runs |
+| `make flat-timing-shift`, `make flat-timing-shift-bad` | the same in mode shift, with `scan_en`'s own least setup and hold into the tiles |
 | `make checks` | the four-state and scan shift simulations, each with its failing run |
 | `make bump-plan-ulc_top` | the sign-off feed points written from the top's grid |
 | `make cases` | the test vectors in `tests/cases/`, from the model |
@@ -178,6 +223,9 @@ input that must fail. States are those of run 015's `make signoff`.
 | check | where | state |
 |---|---|---|
 | floorplan and scan targets (outline, pin edge and order, pin and routing layers, tile orientation, channels, SRAM place, keep-outs, scan flops, enables, chains, start utilization) | `flow/scripts/check_targets.tcl`, `make targets` | passes on both levels; the damaged copies fail |
+| spare cells (kinds and counts, decode clusters, ties, supply, `dont_touch`, flops, distance, pin access on the routed layout) | `flow/scripts/check_targets.tcl`, `make targets`, `make targets-spares-ulc_tile targets-spares-ulc_top` | new in release 1.2: passes on the placements of run 016 with the current spare script (tile 21.4 um at worst against 25 um, top 38.6 um against 60 um); damaged copies fail on each item; not yet run on a routed layout of the current spare script |
+| flat timing in mode shift | `flow/scripts/flat_timing.tcl`, `make flat-timing-shift` | new in release 1.2: passes on run 015's layout (setup +3,785.0 ps at SS, hold +7.4 ps at FF; `scan_en` into a tile +204.8 ps at FF); held `scan_en` and a 3,000 ps period fail |
+| the ECO's locked bench on its netlist | `eco/saturation_fails.py`, `make eco-locked-bench-fails` | new in release 1.2: fails as it must on the patched RTL (48 beam words, 0x8000 to 0x8001 alone); a passing log and a log with another difference fail the check |
 | SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,404 tile cells and 0 of 30,461 top cells SLVT; the damaged netlists fail |
 | summed static drop | `tests/targets/check_ir_sum.py`, `make ir-sum` | passes: tile 0.179% + top 0.912% = 1.091%; doctored tile reports fail as they must |
 | flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | passes: setup +63.1 ps at SS; hold at FF +10.0 ps at the top, +7.4 ps inside a tile, +21.1 ps out of a tile, +23.0 ps into a tile; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
