@@ -187,6 +187,25 @@ without a load and no tie is routed again. The ECO's route is now checked
 by ``drt::check_drc`` after each try, with the held wires near a marker
 held wider in the next, up to three tries (commit 1851973).
 
+The locked bench on the ECO's netlist
+-------------------------------------
+
+``make eco-locked-bench-fails`` ran the locked bench and cases on this
+top's ECO netlist (the NAND2 form of the patch) with the tiles' final
+netlists, built by Verilator in 912 s at 4 jobs:
+
+::
+
+    workload            0                        12  BENCH FAIL stopping after 12 errors
+    configuration       0                        12  BENCH FAIL stopping after 12 errors
+    arithmetic          0                        12  BENCH FAIL stopping after 12 errors
+    meetings            0                        12  BENCH FAIL stopping after 12 errors
+    ECO LOCKED BENCH FAILS AS IT MUST: 48 beam words read 8001 where the frozen cases hold 8000, and nothing else failed
+
+The other six runs passed. With the bench's own -O3 the same build had
+compiled 7 of 305 files after 55 minutes, so the netlist build now uses
+Verilator's default optimization and more jobs.
+
 Figures
 -------
 

@@ -225,7 +225,7 @@ input that must fail. States are those of run 015's `make signoff`.
 | floorplan and scan targets (outline, pin edge and order, pin and routing layers, tile orientation, channels, SRAM place, keep-outs, scan flops, enables, chains, start utilization) | `flow/scripts/check_targets.tcl`, `make targets` | passes on both levels; the damaged copies fail |
 | spare cells (kinds and counts, decode clusters, ties, supply, `dont_touch`, flops, distance, pin access on the routed layout) | `flow/scripts/check_targets.tcl`, `make targets`, `make targets-spares-ulc_tile targets-spares-ulc_top` | new in release 1.2: passes on the placements of run 016 with the current spare script (tile 21.4 um at worst against 25 um, top 38.6 um against 60 um); damaged copies fail on each item; not yet run on a routed layout of the current spare script |
 | flat timing in mode shift | `flow/scripts/flat_timing.tcl`, `make flat-timing-shift` | new in release 1.2: passes on run 015's layout (setup +3,785.0 ps at SS, hold +7.4 ps at FF; `scan_en` into a tile +204.8 ps at FF); held `scan_en` and a 3,000 ps period fail |
-| the ECO's locked bench on its netlist | `eco/saturation_fails.py`, `make eco-locked-bench-fails` | new in release 1.2: fails as it must on the patched RTL (48 beam words, 0x8000 to 0x8001 alone); a passing log and a log with another difference fail the check |
+| the ECO's locked bench on its netlist | `eco/saturation_fails.py`, `make eco-locked-bench-fails` | new in release 1.2: fails as it must on the patched RTL and on run 016's ECO netlist with the tiles' netlists (48 beam words in four runs, 0x8000 to 0x8001 alone; Verilator build 912 s at 4 jobs); a passing log and a log with another difference fail the check |
 | SLVT share of each level | `tests/targets/check_vt.py`, `make slvt-ulc_tile slvt-ulc_top` | 0 of 20,404 tile cells and 0 of 30,461 top cells SLVT; the damaged netlists fail |
 | summed static drop | `tests/targets/check_ir_sum.py`, `make ir-sum` | passes: tile 0.179% + top 0.912% = 1.091%; doctored tile reports fail as they must |
 | flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | passes: setup +63.1 ps at SS; hold at FF +10.0 ps at the top, +7.4 ps inside a tile, +21.1 ps out of a tile, +23.0 ps into a tile; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
