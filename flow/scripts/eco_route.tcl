@@ -45,9 +45,12 @@ proc near_marker {layer_name x1 y1 x2 y2} {
 # HELD NETS
 # The router moves the wires of neighbouring nets, clock nets among them,
 # whatever their wire type. Every net that the patch does not change
-# therefore becomes a special net here, with its wires as special shapes,
-# so that the router takes them as fixed. Only this session sees them so:
-# the changed nets' new wiring is spliced into the patched DEF afterwards.
+# therefore becomes a special net without wires here, and its wires become
+# routing obstructions, so that the router takes them as fixed. As special
+# shapes they were not held to the end-of-line and corner rules (run 016),
+# which the router does hold against obstructions. Only this session sees
+# them so: the changed nets' new wiring is spliced into the patched DEF
+# afterwards.
 set held 0
 set shapes 0
 set widened 0
@@ -60,7 +63,6 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set special [odb::dbSWire_create $net FIXED]
     $walker begin $wire
     while {[$walker getNextPath $path]} {
       while {[$walker getNextShape $path_shape]} {
@@ -70,13 +72,17 @@ foreach net [$block getNets] {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          set box [$via getBBox]
-          odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+          set origin_x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+          set origin_y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+          foreach box [$via getBoxes] {
+            odb::dbObstruction_create $block [$box getTechLayer] [expr {$origin_x + [$box xMin]}] \
+              [expr {$origin_y + [$box yMin]}] [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]
+          }
         } else {
           set layer [$shape getTechLayer]
           set bloat [expr {[near_marker [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ? 9 : 0}]
-          odb::dbSBox_create $special $layer [expr {[$shape xMin] - $bloat}] [expr {[$shape yMin] - $bloat}] \
-            [expr {[$shape xMax] + $bloat}] [expr {[$shape yMax] + $bloat}] NONE
+          odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $bloat}] [expr {[$shape yMin] - $bloat}] \
+            [expr {[$shape xMax] + $bloat}] [expr {[$shape yMax] + $bloat}]
           incr widened [expr {$bloat > 0}]
         }
         incr shapes
