@@ -1092,22 +1092,23 @@ changes are patches in ``eco/`` that make applies to a copy under
   taken spares are left without a load. No cell is added,
   moved or resized, fill included, and a changed clock net stops the step.
 - ``flow/scripts/eco_route.tcl`` reads the patched DEF in a scratch session
-  and makes every other net a special net, its wires turned into special
-  shapes, because the router moves the wires of neighbouring nets and
-  clock trunks whatever their wire type. It then routes the changed nets
-  alone, on M2 to M4.
+  and makes every other net a special net without wires, its wires turned
+  into routing obstructions, because the router moves the wires of
+  neighbouring nets and clock trunks whatever their wire type. It then
+  routes the changed nets alone, on M2 to M4.
 - ``flow/scripts/eco_splice.py`` puts the changed nets' new wiring into the
   patched DEF, and the database built from it passes through the top's
   final step, GDS and views as a level of its own (``build/ulc_top_eco``).
 - Before that, the router's own checker runs over the changed nets with
-  every net ordinary again (``flow/scripts/eco_drc.tcl``). The router does
-  not hold the end-of-line and corner rules against the special shapes, and
-  on run 016's top it left 8 such markers between changed and held wires.
-  The held wires near each marker are then held 9 nm wider and the changed
-  nets routed again, up to three tries (``flow/scripts/eco_route.sh``). On
-  that top the second try cleared every marker on a data net, and the one
-  left lay between a held wire and the route of a shared tie at a spare's
-  pin, which the spares' own ties remove.
+  every net ordinary again (``flow/scripts/eco_drc.tcl``). Where it marks a
+  changed net, the held wires near the marker are held 9 nm wider and the
+  changed nets routed again, up to three tries
+  (``flow/scripts/eco_route.sh``). With the held wires as special shapes,
+  as the sign-off command's notes describe, the router did not hold the
+  end-of-line and corner rules against them: on run 016's first top it
+  left 8 markers, and on its second 11, then 7, then violations it could
+  not clear. As obstructions they are held to those rules, and the second
+  top's route was clean at the first try.
 
 The ECO's sign-off configuration (``signoff/ulc_top_eco.toml``) includes
 the top's limits, gives the patched RTL's synthesis as ``files.synth`` and
@@ -1135,11 +1136,16 @@ them, an ``INVx2`` on d15 and on d0, and a ``NAND2x1`` of the NAND4 and
 ~d0 whose output drives bit 0's register. That is 32 spares for the four
 parts, taken from the decode cluster beside each part where it has them.
 
-The patch adds three levels to the rounding stage. The least setup slack
-at ``rounded[*]/D`` in release 1.1 (run 015) was 124 ps (part 1), and the
-three levels take about 85 ps at SS with the spares a few microns from
-their pins, so the ECO keeps about 35 ps there against the 20 ps that its
-setup is to keep. The other three parts keep over 80 ps.
+The patch adds three levels to the rounding stage, 74 to 85 ps at SS with
+the spares a few microns from their pins. The least setup slack at
+``rounded[*]/D`` was 124 ps in release 1.1 (run 015, part 1), which
+leaves about 40 ps against the 20 ps that the ECO's setup is to keep. The
+base does not hold that slack, though: part 1's rounding path (``round_up``
+through the carry chain and the saturation select) read about 106 ps on
+run 016's first top and about 83 ps on its second, where the ECO kept
++24.5 ps and +8.8 ps. The other three parts keep over 70 ps. Holding the
+slack at the rounding registers in the base's repairs is the open step
+(README, section Release 1.2).
 
 The patched model, cases and bench are ``eco/model.patch``,
 ``eco/cases.patch`` and ``eco/bench.patch``. The cases add directed beams

@@ -187,6 +187,42 @@ without a load and no tie is routed again. The ECO's route is now checked
 by ``drt::check_drc`` after each try, with the held wires near a marker
 held wider in the next, up to three tries (commit 1851973).
 
+The second top
+--------------
+
+A second top was built from the first top's floorplan with the current
+spare script (61 clusters, 1,411 spares with a tie each) on the first
+tile's views, and through its timing ECO and the metal-only ECO:
+
+::
+
+    Spare cells: 61 clusters, 1411 cells and 1411 ties, INVx2 122 BUFx2 122 ...
+    TARGET PASS spare_distance: largest distance to the nearest spare of a kind: AOI22x1 38.6 um ... (limit 60 um)
+    ECO round 1: 180 instances new, moved or resized, 360 nets changed, 6 more for pin access
+    ECO round 3: nothing short
+    ECO patch: 32 spares taken, 96 nets to route, 32 ties left without a load
+
+Its hold buffers were 2,068 at the tree step, 630 at global route and 185
+in the timing ECO (2,883, 4 of them explicit), and the ECO stage took
+1,405 s at 12 threads in two rounds with one route each. The metal-only
+ECO's route with the held wires as special shapes left 11 markers, then
+7, then violations that the router could not clear (the third try
+stopped the stage). With the held wires as routing obstructions it was
+clean at the first try:
+
+::
+
+    ECO route try 1
+    ECO splice: 96 nets take their new wiring, 32900 keep theirs
+    ECO DRC: 0 markers on the changed nets
+    ECO route: clean after try 1
+
+The ECO's setup at SS on this top was +8.8 ps at ``rounded[16]/D``,
+against the +20 ps that it is to keep. The patch took 74 ps (``NOR4xp75``
+31.7, ``NAND4xp75`` 23.2, ``NAND2x1`` 18.9 ps), but the base's path to
+part 1's rounding registers was about 23 ps slower than on the first top:
+``round_up[1]`` drove 9.2 fF at 106.5 ps.
+
 The locked bench on the ECO's netlist
 -------------------------------------
 
@@ -219,14 +255,17 @@ top hold buffers tree + GR + ECO            2,861                1,709 + 332 + 4
 top setup / hold, flow's final report       +75.5 / +10.0 ps     +102.5 / +11.1 ps
 top placed cells                            30,461               30,964, 1,158 spare cells
 top ECO stage                               1,857 s (12 thr.)    910 s (8 thr.), one try
-metal-only ECO setup / hold, flow's final   none                 +24.5 / +11.8 ps
-metal-only ECO nets routed                  none                 100 (M2 to M4), 79 s
+metal-only ECO setup / hold, flow's final   none                 +24.5 / +11.8 ps (first top),
+                                                                 +8.8 / +11.0 ps (second top)
+metal-only ECO nets routed                  none                 100 (first), 96 (second),
+                                                                 M2 to M4, 79 and 91 s
+top hold buffers, second top                2,861                2,068 + 630 + 185 = 2,883
 ==========================================  ===================  ==========================
 
 Not run
 -------
 
-- The top was built with the first spare script, before the supply pins,
-  the floor and the reach were fixed, and with the tile's views from
-  before the tile's ECO. Its own sign-off was not run.
+- The tops were built on the first tile's views, from before the tile's
+  ECO, and the first with the first spare script. Neither top's own
+  sign-off was run.
 - The full ``make signoff`` of the base and the ECO at one commit.

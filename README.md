@@ -117,20 +117,27 @@ yet. Release 1.1 (commit b842221) is the signed-off release until then.
   top's own data nets and mapped by script, and its 96 nets are routed on
   M2 to M4 with every other net held and checked by the router's own
   checker. `make handoff` writes its views in `build/handoff/ulc_top_eco`.
-- **Run 016** (development build, record
+- **Run 016** (development builds, record
   `runs/016_spares_eco_development.rst`): the tile with spares and its new
-  timing ECO stage read +31.2 ps of setup and +9.9 ps of hold; the top's
-  timing ECO routed in one try (910 s at 8 threads) after the DRT-1231
-  cause was found and removed; the metal-only ECO kept +24.5 ps of setup at
-  SS on its slowest part, with no cell added, moved or resized, and its
-  sign-off's equivalence with the patched RTL, bench, gate simulation,
-  timing and `[frozen]` passed. Its grid check failed on the first spare
-  script's open supply pins, and its routing check on 8 end-of-line and
-  corner markers between changed and held wires, which the router does
-  not hold against the held nets' special shapes. Both are fixed in the
-  flow since (supply pins joined, a tie for each spare, the route checked
-  and repeated), and the fixed flow has not yet run through the ECO's
-  sign-off.
+  timing ECO stage read +31.2 ps of setup and +9.9 ps of hold. Two tops were
+  built; their timing ECOs routed in one try after the DRT-1231 cause was
+  found and removed. On the first, the metal-only ECO kept +24.5 ps of setup
+  at SS, with no cell added, moved or resized, and its sign-off passed
+  equivalence with the patched RTL, the patched bench, gate simulation,
+  timing and `[frozen]`, and failed grid (the first spare script's open
+  supply pins) and routing (8 end-of-line and corner markers against the
+  held nets' special shapes). On the second, with the current spare script
+  and the held wires as routing obstructions, the route was clean at the
+  first try, and the top's hold buffers came to 2,883. The locked bench
+  on the ECO's gate netlist fails as it must.
+- **Open on release 1.2**:
+  - the ECO's setup at SS was +8.8 ps on the second top, against +20 ps:
+    the patch takes 74 to 85 ps, and the base's slack at part 1's rounding
+    registers was about 83 ps there (124 ps in run 015). The base's
+    repairs must hold that slack for the ECO;
+  - the top's hold buffers (2,883 on the second top) lie close to the
+    3,000 of the target;
+  - the one uninterrupted `make signoff` of the base and the ECO.
 - Flat timing in mode shift is now part of `make signoff`, with
   `scan_en`'s own least setup and hold into the tiles (+3,785.0 ps setup at
   SS and +204.8 ps hold at FF on run 015's layout).
