@@ -223,6 +223,22 @@ against the +20 ps that it is to keep. The patch took 74 ps (``NOR4xp75``
 part 1's rounding registers was about 23 ps slower than on the first top:
 ``round_up[1]`` drove 9.2 fF at 106.5 ps.
 
+The ECO's sign-off on the second top, without the decks
+(``--only function,logic,timing,layout``), passed every check it ran, 25
+of them, routing, grid, equivalence, gate simulation and ``[frozen]``
+among them:
+
+::
+
+    PASS  grid         7 of 7 items passed, 157 s
+    PASS  frozen       17 of 17 items passed, 190 s
+    PASS  routing      6 of 6 items passed, 418 s
+    figures: ... setup_slack_ns=0.005357 hold_slack_ns=0.009976 ...
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 128, clock_power_mw 5.73
+
+The 128 rerouted nets are the ECO's own: 96 routed and the 32 ties that
+lost their wires. DRC, LVS and the goals were not run.
+
 The locked bench on the ECO's netlist
 -------------------------------------
 

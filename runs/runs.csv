@@ -50,4 +50,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,2026-12-25,ulc_top,6_final,102.5,0,11.1,0,0,5310,development: timing ECO routed in one try after the pin access guard (910 s at 8 threads); 1709+332+449 hold buffers
 016,2026-12-25,ulc_top_eco,6_final,24.5,0,11.8,0,8,5310,development: metal-only ECO on shared ties; 32 spares; 100 nets on M2 to M4; equiv bench gatesim frozen pass; 8 checker markers on changed nets; grid fails on open spare supply pins
 016,2026-12-25,ulc_top,6_final,73.1,0,10.0,0,0,5393,development second top: current spare script (61 clusters; a tie a spare) on the first tile's views; 2068+630+185 hold buffers; timing ECO 1405 s at 12 threads in two rounds
-016,2026-12-25,ulc_top_eco,6_final,8.8,0,11.0,0,0,5393,development second top: metal-only ECO; held wires as obstructions; route clean at the first try (96 nets; 32 ties emptied); setup +8.8 ps at rounded[16]/D misses the +20 ps target
+016,2026-12-25,ulc_top_eco,6_final,8.8,0,11.0,0,0,5393,development second top: metal-only ECO; held wires as obstructions; route clean at the first try (96 nets; 32 ties emptied); sign-off without decks 25 PASS (routing, grid, frozen: 0 cells changed, 128 nets); setup +8.8 ps (flow) and +5.4 ps (sign-off) miss +20 ps

@@ -128,10 +128,14 @@ yet. Release 1.1 (commit b842221) is the signed-off release until then.
   supply pins) and routing (8 end-of-line and corner markers against the
   held nets' special shapes). On the second, with the current spare script
   and the held wires as routing obstructions, the route was clean at the
-  first try, and the top's hold buffers came to 2,883. The locked bench
-  on the ECO's gate netlist fails as it must.
+  first try, and the top's hold buffers came to 2,883. The ECO's sign-off
+  there without the decks (`--only function,logic,timing,layout`) passed
+  all 25 checks it ran, routing and grid among them, with 0 cells added,
+  removed, moved or resized and 128 rerouted nets, the ECO's own (setup
+  +5.4 ps, hold +10.0 ps). The locked bench on the ECO's gate netlist
+  fails as it must.
 - **Open on release 1.2**:
-  - the ECO's setup at SS was +8.8 ps on the second top, against +20 ps:
+  - the ECO's setup at SS was +8.8 ps on the second top (+5.4 ps by its sign-off), against +20 ps:
     the patch takes 74 to 85 ps, and the base's slack at part 1's rounding
     registers was about 83 ps there (124 ps in run 015). The base's
     repairs must hold that slack for the ECO;
