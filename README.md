@@ -14,9 +14,11 @@ checks are described in [doc/verification.rst](doc/verification.rst).
 
 ![Routed ulc_top](runs/ulc_top_layout.png)
 
-The picture is the top's GDS of release 1.1 (run 015, record
-`runs/015_release_1_1_hold.rst`), routing and supply metal alone (`make
-picture-ulc_top`): the 16 tiles in four rows of four, mirrored in the two
+The picture is the latest routed top, the metal-only ECO's GDS on run
+016's second development top (flow at commit 86f515c, record
+`runs/016_spares_eco_development.rst`; not a release build), routing and
+supply metal alone (`flow/scripts/layout_image.py`, as `make
+picture-ulc_top` draws it): the 16 tiles in four rows of four, mirrored in the two
 east columns, the spine between the two middle columns with the SRAM (no
 layout in the kit, so it is blank) at its north end, and the supply mesh
 over all.
@@ -118,9 +120,11 @@ yet. Release 1.1 (commit b842221) is the signed-off release until then.
   M2 to M4 with every other net held and checked by the router's own
   checker. `make handoff` writes its views in `build/handoff/ulc_top_eco`.
 - **Run 016** (development builds, record
-  `runs/016_spares_eco_development.rst`): the tile with spares and its new
-  timing ECO stage read +31.2 ps of setup and +9.9 ps of hold. Two tops were
-  built; their timing ECOs routed in one try after the DRT-1231 cause was
+  `runs/016_spares_eco_development.rst`): the tile with spares (commit
+  7b7d814) and its new timing ECO stage (17cbf89) read +31.2 ps of setup
+  and +9.9 ps of hold. Two tops were built, the first at 7b7d814 with the
+  metal-only ECO at the commits up to e5c92b5, the second with the spare
+  script of 898855c and the ECO route of 86f515c; their timing ECOs routed in one try after the DRT-1231 cause was
   found and removed. On the first, the metal-only ECO kept +24.5 ps of setup
   at SS, with no cell added, moved or resized, and its sign-off passed
   equivalence with the patched RTL, the patched bench, gate simulation,
@@ -148,12 +152,18 @@ yet. Release 1.1 (commit b842221) is the signed-off release until then.
 
 ## State
 
-Both levels are signed off on release 1.1: `signoff run` ends SIGNOFF
-PASS for `ulc_tile` (26 passed) and `ulc_top` (28 passed, drc included) on
-run 015. `signoff/pending` is empty: no sign-off item and no release 1.1
-target is open. Still open, without a target that fails (section Release
-1.1 above): the power recovery is 0.010 mW only, and the ECO stage takes
-about 31 minutes.
+Both levels are signed off on release 1.1 (commit b842221): `signoff run`
+ends SIGNOFF PASS for `ulc_tile` (26 passed) and `ulc_top` (28 passed, drc
+included) on run 015, and no release 1.1 target is open. Release 1.2 is
+not signed off: `signoff/pending` holds its two open rows, the
+uninterrupted release run (with the ECO's drc, lvs and goals) and the
+ECO's setup at SS (+5.4 ps by its sign-off on run 016's second top,
+against +20 ps). Closed in release 1.2's flow: the ECO stage's DRT-1231
+retries (one route a round on both development tops) and flat timing in
+mode shift as a step of `make signoff`. Still open from release 1.1,
+without a target that fails: the power recovery is 0.010 mW only.
+Main at the time of writing does not itself hold a signed-off build: a
+`make signoff` of it builds release 1.2's base and ECO.
 
 - `make signoff` ended `SIGN-OFF STEPS PASSED` in a fresh clone at
   b842221 in one invocation (2 h 55 min at 12 threads). That covers both
