@@ -278,6 +278,10 @@ metal-only ECO nets routed                  none                 100 (first), 96
 top hold buffers, second top                2,861                2,068 + 630 + 185 = 2,883
 ==========================================  ===================  ==========================
 
+The layout pictures in ``runs/`` are drawn from the latest routed GDS of
+this run: the tile with its ECO stage and the metal-only ECO on the second
+top.
+
 Not run
 -------
 
