@@ -1143,9 +1143,26 @@ leaves about 40 ps against the 20 ps that the ECO's setup is to keep. The
 base does not hold that slack, though: part 1's rounding path (``round_up``
 through the carry chain and the saturation select) read about 106 ps on
 run 016's first top and about 83 ps on its second, where the ECO kept
-+24.5 ps and +8.8 ps. The other three parts keep over 70 ps. Holding the
-slack at the rounding registers in the base's repairs is the open step
-(README, section Release 1.2).
++24.5 ps and +8.8 ps. The other three parts keep over 70 ps. On the
+second top, part 1's least slack (``rounded[25]/D``) was 139 ps after the
+placement's repairs and 77 ps after the clock tree's, and nothing repaired
+it since it was positive.
+
+The base therefore keeps a setup reserve at the rounding registers. The
+flow's placement and its repairs after placement, after the tree and at
+global route see a setup uncertainty 110 ps larger than the clock's (28 +
+110 = 138 ps) at the 64 registers' clock pins
+(``flow/scripts/setup_reserve.tcl``, settings in ``flow/ulc_top.mk``), so
+they keep 110 ps at those D pins beyond the margin that every endpoint
+keeps: 20 ps for the ECO's own setup target, 85 ps for the patch and 5 ps
+for the spread between the flow's figures and sign-off's (3.4 ps on the
+second top). It is a margin of the flow alone: sign-off's constraints, the
+timing views, the post-route ECO stage and the final reports read the
+clock's own uncertainty. The script stops the stage if the SDC holds other
+than one setup uncertainty or the pattern finds other than 64 pins. On the
+second top's tree, the reserve's repair took part 1 from 77.4 to 142.7 ps
+with three resized cells, and left the least slack elsewhere (+34.1 ps on
+the estimate) and the hold repair's 2,068 buffers as they were.
 
 The patched model, cases and bench are ``eco/model.patch``,
 ``eco/cases.patch`` and ``eco/bench.patch``. The cases add directed beams

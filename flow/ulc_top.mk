@@ -51,6 +51,22 @@ ulc_top_SPARE_REACH = 40
 ulc_top_SPARE_DECODE_GROUPS = u_egress.rounded 16
 ulc_top_SPARE_MAX_DISTANCE = 60
 
+# SETUP RESERVE FOR THE SATURATION ECO
+# Release 1.2's metal-only ECO adds three levels of spare gates after the D
+# nets of each part's rounding registers (74 to 85 ps at SS in run 016), and
+# may resize no cell, so the base keeps 110 ps at those D pins beyond the
+# other endpoints' margins: 20 ps for the ECO's own setup target, 85 ps for
+# the patch and 5 ps for the spread between the flow's and sign-off's
+# figures (3.4 ps on run 016's second top). The flow's placement and
+# repairs up to global route see it as a larger setup uncertainty at the
+# 64 registers' clock pins (flow/scripts/setup_reserve.tcl); sign-off's
+# constraints do not change. Without it, run 016's second top kept 79.5 ps
+# at part 1 (u_egress.rounded[25]/D), which had 139 ps at placement and lost
+# 62 ps to the clock tree, and its ECO read +8.8 ps.
+ulc_top_SETUP_RESERVE_CLOCK_PINS = u_egress.rounded*/CLK
+ulc_top_SETUP_RESERVE_COUNT = 64
+ulc_top_SETUP_RESERVE = 110
+
 # CLOCK TREE
 # The top's tree is its own (flow/ulc_top/clock_tree.tcl): a root at the
 # pin, an H of buffers to the tiles' pins, and a register tree built from

@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/scripts/scan_paths.tcl
 source flow/scripts/block_hold_derates.tcl
+source flow/scripts/setup_reserve.tcl
 
 # SETUP AND HOLD
 # Setup is repaired at the slow corner and hold at the fast one, with both

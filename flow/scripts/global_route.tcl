@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/scripts/scan_paths.tcl
 source flow/scripts/block_hold_derates.tcl
+source flow/scripts/setup_reserve.tcl
 
 # PIN SLEW LIMIT
 # A hardened block's timing view gives its input pins no slew limit, so long

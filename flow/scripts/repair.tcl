@@ -1,6 +1,7 @@
 source flow/scripts/corners.tcl
 read_db $::env(LEVEL_BUILD)/4_place.odb
 read_sdc $::env(SDC)
+source flow/scripts/setup_reserve.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(FLOW_DONT_USE)
