@@ -82,3 +82,19 @@ targets-damaged-ulc_top: build/ulc_top/2_floorplan.odb
 targets: targets-ulc_tile targets-ulc_top targets-damaged-ulc_tile targets-damaged-ulc_top channels-damaged-ulc_top
 
 .PHONY: targets targets-ulc_tile targets-ulc_top targets-damaged-ulc_tile targets-damaged-ulc_top
+
+# SPARE CELLS' POWER
+# The spare cells' power on the workload, by kind, from sign-off's power
+# table of a level (flow/scripts/spare_power.py), with the spare flops'
+# clock cost: make spare-power-ulc_top after the level's sign-off run.
+SPARE_POWER_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+SPARE_POWER_VOLTAGE = 0.70
+SPARE_POWER_GHZ = 1.0604
+
+SPARE_POWER_LEVELS = spare-power-ulc_tile spare-power-ulc_top spare-power-ulc_top_eco
+
+$(SPARE_POWER_LEVELS): spare-power-%: build/signoff/%/power/instances.tsv flow/scripts/spare_power.py
+	$(PYTHON) flow/scripts/spare_power.py $< $(SPARE_POWER_LIBERTY) $(SPARE_POWER_VOLTAGE) $(SPARE_POWER_GHZ) > build/$*/spare_power.rpt
+	@cat build/$*/spare_power.rpt
+
+.PHONY: $(SPARE_POWER_LEVELS)
