@@ -205,8 +205,13 @@ if {$::env(ECO_PHASE) eq "check"} {
 if {$::env(ECO_PHASE) ne "repair"} {
   error "ECO_PHASE must be check or repair, not $::env(ECO_PHASE)"
 }
-read_timing $::env(ECO_SPEF)
 set round $::env(ECO_ROUND)
+set tile_clock [expr {$round == 1 && [info exists ::env(ECO_TILE_CLOCK_PINS)] && $::env(ECO_TILE_CLOCK_PINS) ne ""}]
+if {$tile_clock} {
+  source flow/scripts/eco_tile_clock.tcl
+  set tile_clock_estimated [tile_clock_estimate]
+}
+read_timing $::env(ECO_SPEF)
 set insts_before [instance_signatures $block]
 set nets_before [net_signatures $block]
 
@@ -219,6 +224,9 @@ set nets_before [net_signatures $block]
 # that the later clocks took.
 source flow/scripts/eco_skew.tcl
 global_route -start_incremental
+if {$tile_clock} {
+  tile_clock_correct $tile_clock_estimated
+}
 repair_design -verbose
 delay_capture_clocks $setup_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
