@@ -873,6 +873,25 @@ the hold that the later clocks took. In run 012 the same two endpoints
 read -19.8 ps on the routed top, took three stages, and the routed and
 extracted top met setup by +28.1 ps at SS.
 
+Before its first repair the stage also puts the tiles' clock back where the
+tree balanced it (``flow/scripts/eco_tile_clock.tcl``). The tree is
+balanced on placement estimates with clock wires at the RC of M4 and M5,
+but the router may take a long trunk higher: on run 017's routed top it
+put 70 um of the tiles' trunk on M7, and the tiles' clock pins came
+34.1 ps earlier at SS (25.4 ps at FF) than estimated, against 11.5 ps for
+the spine's column registers, so 511 endpoints out of the tiles fell under
+the stage's 12 ps of hold and took 606 hold buffers; in run 015 the trunk
+ran on M5 and the pins came 7 ps later than estimated. The stage reads the
+difference between the tiles' pins and the top's registers (mean arrivals
+at SS) on the estimate and on the extracted layout, and while the tiles
+have drifted earlier by more than half a stage it puts a ``BUFx4`` ahead
+of the tiles' trunk buffer, at most two. On run 017's routed top one stage
+took the drift from -24.5 to +3.9 ps; the stage then added 178 hold buffers instead of 606 (2,685 at the top in all), and sign-off's timing checks read +93.4 ps of setup and +11.3 ps of hold. This is a development
+result on run 017's databases, not a release run. Holding the clock nets to
+M4 and M5 instead, so that they route as estimated, took 3,086 hold
+buffers by global route on run 017's tree (2,507 without), most on the
+top's own paths, and was dropped.
+
 Tile port budgets
 =================
 
@@ -1064,6 +1083,11 @@ share of the level's own cell area    2.1%            5.6%
 largest distance to a spare           21.4 um         38.6 um
 ====================================  ==============  ==================
 
+Release 1.2's run (run 017) placed 16 clusters in the tile (368 spares and
+368 ties) and 62 at the top (4 decode; 1,434 and 1,434), and the largest
+distance to a spare of each kind on the routed layouts was 22.4 um in the
+tile and 57.0 um at the top.
+
 The locked cell ceiling counts the synthesized netlist, so the spares
 count against the room left in the floorplan instead. At the top, the
 spine (50 um wide between the middle tile columns) holds 3,851 um2 of the
@@ -1163,6 +1187,11 @@ than one setup uncertainty or the pattern finds other than 64 pins. On the
 second top's tree, the reserve's repair took part 1 from 77.4 to 142.7 ps
 with three resized cells, and left the least slack elsewhere (+34.1 ps on
 the estimate) and the hold repair's 2,068 buffers as they were.
+In release 1.2's run (run 017) the least slack at the rounding registers
+was 173.4 ps at the tree step (part 1; 179 to 183 ps for the others), the
+top's sign-off read +100.7 ps, and the ECO kept +79.3 ps in the flow's
+final report and +74.8 ps at its sign-off. The ECO took the decode
+clusters beside the four parts, 1.3 to 4.1 um from their registers' mean.
 
 The patched model, cases and bench are ``eco/model.patch``,
 ``eco/cases.patch`` and ``eco/bench.patch``. The cases add directed beams

@@ -51,3 +51,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,2026-12-25,ulc_top_eco,6_final,24.5,0,11.8,0,8,5310,development: metal-only ECO on shared ties; 32 spares; 100 nets on M2 to M4; equiv bench gatesim frozen pass; 8 checker markers on changed nets; grid fails on open spare supply pins
 016,2026-12-25,ulc_top,6_final,73.1,0,10.0,0,0,5393,development second top: current spare script (61 clusters; a tie a spare) on the first tile's views; 2068+630+185 hold buffers; timing ECO 1405 s at 12 threads in two rounds
 016,2026-12-25,ulc_top_eco,6_final,8.8,0,11.0,0,0,5393,development second top: metal-only ECO; held wires as obstructions; route clean at the first try (96 nets; 32 ties emptied); sign-off without decks 25 PASS (routing, grid, frozen: 0 cells changed, 128 nets); setup +8.8 ps (flow) and +5.4 ps (sign-off) miss +20 ps
+017,2026-12-25,ulc_tile,6_final,31.7,0,10.1,0,0,3077,release 1.2 (ee17c9e): one make signoff at 12 threads; 16 spare clusters (368 spares + 368 ties); timing ECO 568 s; sign-off PASS and release run PASS
+017,2026-12-25,ulc_top,6_final,100.4,0,12.0,0,0,5469,release 1.2 base: 62 spare clusters (1434 + 1434 ties); setup reserve 110 ps at the rounding registers; 2038+469+606 = 3113 hold buffers (target 3000 missed); timing ECO 1051 s; sign-off PASS
+017,2026-12-25,ulc_top_eco,6_final,79.3,0,12.1,0,0,5469,release 1.2 metal-only saturation ECO: 32 spares; 96 nets on M2 to M4 clean at the first try (81 s); sign-off PASS: 0 cells added/moved/resized, 128 rerouted nets; setup +74.8 ps by sign-off
