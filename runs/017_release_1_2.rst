@@ -83,6 +83,23 @@ Release runs, each at 3 jobs beside the rest of the run:
 5,064 s and 5,414 s (drc 814, 5,057 and 5,406 s), run beside the rest of
 the make and the development sessions.
 
+Hand-off
+--------
+
+``make handoff`` in the clone after the run (1,761 s):
+
+::
+
+    HANDOFF SDC PASS ulc_tile func: 232 ports at 3 corners, setup and hold within 0.01 ps of the hand-off SDC
+    HANDOFF SDC PASS ulc_tile shift: 232 ports at 3 corners, setup and hold within 0.01 ps of the hand-off SDC
+    HANDOFF ulc_tile PASS, 11 files in build/handoff/ulc_tile
+    HANDOFF SDC PASS ulc_top func: 377 ports at 3 corners, setup and hold within 0.01 ps of the hand-off SDC
+    HANDOFF SDC PASS ulc_top shift: 377 ports at 3 corners, setup and hold within 0.01 ps of the hand-off SDC
+    HANDOFF ulc_top PASS, 11 files in build/handoff/ulc_top
+    HANDOFF SDC PASS ulc_top_eco func: 377 ports at 3 corners, setup and hold within 0.01 ps of the hand-off SDC
+    HANDOFF SDC PASS ulc_top_eco shift: 377 ports at 3 corners, setup and hold within 0.01 ps of the hand-off SDC
+    HANDOFF ulc_top_eco PASS, 11 files in build/handoff/ulc_top_eco
+
 Stage times at 12 threads
 -------------------------
 

@@ -124,6 +124,7 @@ development only; a `make signoff` of main builds it.
   own targets, and the four-state and scan shift simulations.
 - Release runs (`signoff run signoff/NAME.toml --release`) on run 017's
   databases at ee17c9e with run 017's `runs/signoff.csv`: tile 28 passed (3 jobs, 821 s), top 30 passed (3 jobs, 5,064 s) and ECO 31 passed (3 jobs, 5,414 s), each SIGNOFF PASS with `lock` and `record` passing, beside the rest of the run.
+- `make handoff` in run 017's clone (1,761 s) wrote the three folders (`ulc_tile`, `ulc_top`, `ulc_top_eco`), 11 files each; each mode's SDC gave the same port slacks as the project's constraints within 0.01 ps (232 ports at the tile, 377 at the top and the ECO, 3 corners).
 - Least margins: the tile's hold +10.1 ps at FF (also the least of flat
   timing), the top's hold +12.0 ps at FF, setup +31.7 ps in the tile, and
   the ECO's setup +74.8 ps. Clock slew at TT is 38.4 ps against 60 ps.
@@ -210,7 +211,7 @@ input that must fail. States are those of run 017's `make signoff`.
 | flat timing across the hierarchy at SS and FF | `flow/scripts/flat_timing.tcl`, `make flat-timing` | passes: setup +105.0 ps at SS; hold at FF +12.0 ps at the top, +10.1 ps inside a tile, +13.3 ps out of a tile, into a tile not among the 5,000 worst endpoints; the runs with one tile's SPEF left out and with the period cut to 600 ps fail |
 | four-state simulation after reset (Icarus, RTL) | `tests/fourstate/`, `make fourstate` | passes (100 cycles, no unknown control output); fails with the reset left out |
 | scan shift simulation through every chain of the final netlists | `tests/scan/`, `make scan-ulc_tile scan-ulc_top` | tile: 4 chains pass in Icarus (3,335 shift cycles); top: 20 chains pass in Verilator (13,335 shift cycles), spare flops included; a netlist with one chain broken fails on that chain at both levels |
-| hand-off SDC against the project's constraints, by port slacks | `flow/scripts/handoff_sdc_check.tcl`, `make handoff`, `make handoff-sdc-bad` | passes at both levels in both modes (232 and 377 ports at 3 corners); the tile's SDC with its reference pin moved fails |
+| hand-off SDC against the project's constraints, by port slacks | `flow/scripts/handoff_sdc_check.tcl`, `make handoff`, `make handoff-sdc-bad` | passes at both levels and for the ECO in both modes (232, 377 and 377 ports at 3 corners, `make handoff` in run 017's clone); the tile's SDC with its reference pin moved fails |
 | bump plan against the built grid | `flow/ulc_top/bump_plan.tcl`, `make bump-check-ulc_top` | matches; a plan with one point moved fails |
 | clock arrival at the port registers, utilization | `flow/scripts/port_clocks.tcl` | run in every flow stage from the tree on |
 | spare cells' power on the workload | `flow/scripts/spare_power.py`, `make spare-power-ulc_tile spare-power-ulc_top` | a figure, not a limit: run 017, spare flops 0.0254 mW a tile and 0.0983 mW at the top with their clock pins; a table without spares stops it |
