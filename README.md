@@ -177,6 +177,7 @@ check with its failing runs on damaged layouts. Other targets:
 | `make handoff` | one folder a level under `build/handoff` with GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and the SDC of each mode (standalone, checked against the project's constraints by port slacks), checked for a missing or empty file (see `doc/integration.rst`) |
 | `make hold-classes-ulc_top` | the top's hold buffers counted by path class, for one stage's database |
 | `make clock-power-ulc_top` | the clock network's power at TT on one stage's database, on placement estimates |
+| `make spare-power-ulc_tile`, `make spare-power-ulc_top`, `make spare-power-ulc_top_eco` | the spare cells' power on the workload by kind, from a sign-off run's power table, with the spare flops' clock cost |
 | `make sim-all`, `make sim-lanes3` | the testbench at four and three lanes |
 | `make sim-directed` | the four directed runs of requests that meet on one resource |
 | `make report-psum-ulc_top` | the partial-sum paths from the outer tiles |
