@@ -251,8 +251,20 @@ release run:
   The stage added 178 hold buffers against 606, 2,685 in all (1,245 from
   or to a port, 728 across a tile's edge, 483 other, 229 on scan paths),
   with the top's registers' clock spread at SS 45.9 ps. It cost 6.5 ps of
-  setup on paths out of the tiles (+93.9 against +100.4 ps). This is in
-  main after ee17c9e (commit 70b4c46) and has not run in a release run.
+  setup on paths out of the tiles (+93.9 against +100.4 ps). Flat timing
+  of that top with this run's tiles (``make flat-timing``, development):
+
+  ::
+
+      FLAT PASS ss setup +81.9 ps
+      FLAT PASS ss hold +24.7 ps
+      FLAT PASS ff hold +10.1 ps
+      FLAT PASS ff setup +252.5 ps
+
+  with hold at FF +11.3 ps at the top, +10.1 ps inside a tile, +15.6 ps
+  out of a tile and into a tile not among the 5,000 worst endpoints. This
+  is in main after ee17c9e (commit 70b4c46) and has not run in a release
+  run.
 
 Open
 ----

@@ -71,7 +71,7 @@ Open on release 1.2:
   held to M4 and M5 took 3,086 hold buffers by global route (attempt 2).
   The ECO stage now puts the tiles' clock back where the tree balanced it
   (`flow/scripts/eco_tile_clock.tcl`, attempt 3, in main after
-  release 1.2): on run 017's routed top one `BUFx4` stage took the tiles' drift from -24.5 to +3.9 ps, and the stage added 178 hold buffers instead of 606, 2,685 in all, with setup +93.4 ps and hold +11.3 ps by sign-off's timing checks (`--only timing`, development). It has not run in a release run.
+  release 1.2): on run 017's routed top one `BUFx4` stage took the tiles' drift from -24.5 to +3.9 ps, and the stage added 178 hold buffers instead of 606, 2,685 in all, with setup +93.4 ps and hold +11.3 ps by sign-off's timing checks (`--only timing`, development), and flat timing +81.9 ps of setup at SS and +10.1 ps of hold at FF (+15.6 ps out of a tile). It has not run in a release run.
 - The weaknesses of the own checks that are known (spare distance between cell centres, decode cluster placement not checked against its group, the bench stopping at 12 errors a run, no test of the ECO's mapping script) are listed in the verification document.
 
 
