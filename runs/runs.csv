@@ -54,3 +54,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-25,ulc_tile,6_final,31.7,0,10.1,0,0,3077,release 1.2 (ee17c9e): one make signoff at 12 threads; 16 spare clusters (368 spares + 368 ties); timing ECO 568 s; sign-off PASS and release run PASS
 017,2026-12-25,ulc_top,6_final,100.4,0,12.0,0,0,5469,release 1.2 base: 62 spare clusters (1434 + 1434 ties); setup reserve 110 ps at the rounding registers; 2038+469+606 = 3113 hold buffers (target 3000 missed); timing ECO 1051 s; sign-off PASS
 017,2026-12-25,ulc_top_eco,6_final,79.3,0,12.1,0,0,5469,release 1.2 metal-only saturation ECO: 32 spares; 96 nets on M2 to M4 clean at the first try (81 s); sign-off PASS: 0 cells added/moved/resized, 128 rerouted nets; setup +74.8 ps by sign-off
+017,2026-12-25,ulc_top,6_2_global_route,43.8,0,11.9,0,,,development on run 017's tree: clock nets held to M4 and M5; 751+274 hold buffers at global route (3086 in all); dropped
+017,2026-12-25,ulc_top,6_final,93.9,0,11.3,0,0,,development on run 017's routed top: ECO stage tile clock correction (1 BUFx4; drift -24.5 to +3.9 ps); 178 ECO hold buffers (2685 in all); sign-off timing +93.4/+11.3 ps; flat +81.9 ps setup SS and +10.1 ps hold FF
