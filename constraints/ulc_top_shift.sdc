@@ -13,9 +13,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The index SRAM has a typical view only, so its own arcs carry 10% at both corners.
+# The index SRAM has a typical view only, so its own arcs carry 10% at every corner: its delays (clock to rd_out) and
+# its timing checks (setup and hold at addr_in, ce_in, we_in and wd_in), which -cell_delay does not reach.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

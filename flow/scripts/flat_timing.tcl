@@ -180,7 +180,8 @@ foreach clock [all_clocks] {
 }
 
 # OCV
-# The SDC sets the 5% derates and the 10% on the typical-only SRAM. Any that
+# The SDC sets the 5% derates and the 10% on the typical-only SRAM's delays
+# and timing checks. Any that
 # it doesn't set are added here, and the effective constraints are kept.
 # write_sdc folds equal cell and net derates into one line without a kind.
 write_sdc -no_timestamp $output/effective.sdc
@@ -193,7 +194,9 @@ foreach line $effective {
   set side [expr {[string match *-early* $flags] ? "early" : "late"}]
   if {$object ne ""} {
     if {[string match *fakeram7_2048x39* $object]} {
-      dict set derates sram $side $value
+      foreach kind [regexp -all -inline -- {cell_delay|cell_check} $flags] {
+        dict set derates sram_$kind $side $value
+      }
     }
     continue
   }
@@ -214,12 +217,12 @@ foreach {kind side value} {cell_delay early 0.95 cell_delay late 1.05 net_delay 
     puts "FLAT DERATE $kind $side $value added"
   }
 }
-foreach {side value} {early 0.90 late 1.10} {
-  if {[dict exists $derates sram $side]} {
-    puts "FLAT DERATE SRAM $side [dict get $derates sram $side] from the SDC"
+foreach {kind side value} {cell_delay early 0.90 cell_delay late 1.10 cell_check early 1.10 cell_check late 1.10} {
+  if {[dict exists $derates sram_$kind $side]} {
+    puts "FLAT DERATE SRAM $kind $side [dict get $derates sram_$kind $side] from the SDC"
   } else {
-    set_timing_derate -$side -cell_delay $value [get_lib_cells */fakeram7_2048x39]
-    puts "FLAT DERATE SRAM $side $value added"
+    set_timing_derate -$side -$kind $value [get_lib_cells */fakeram7_2048x39]
+    puts "FLAT DERATE SRAM $kind $side $value added"
   }
 }
 
