@@ -636,8 +636,9 @@ pass over it. Every macro pin is registered in the wrapper
 Its kit views stand in for the chip's memory:
 
 - One typical Liberty view (0.7 V, 25 C) is read at SS, TT and FF. The
-  constraints derate its own arcs by 10% (0.90 early, 1.10 late) at every
-  corner, and paths through it are estimates.
+  constraints derate its own arcs by 10% at every corner, its delays (0.90
+  early, 1.10 late) and its setup and hold checks (1.10), and paths through
+  it are estimates.
 - The kit has no layout, so its cell in the GDS is empty. DRC and LVS take
   it as its LEF pins.
 - Its Liberty gives 2.98 mW on the workload, and sign-off adds the 3 mW
@@ -647,7 +648,7 @@ The chip's own memory must replace the LEF, the Liberty at the chip's
 corners, the simulation model, the GDS and the power figure. A memory with
 the same footprint and pins needs its GDS merged into the empty cell, the
 block's Liberty views written again with the memory's timing views in place
-of the kit's, and the two derate lines taken out of both SDC files, since
+of the kit's, and the four derate lines taken out of both SDC files, since
 they stand only for the missing corners. A memory of another size or
 pin plan needs the top placed and routed again.
 

@@ -141,9 +141,15 @@ Acceptance
 ``ant_ready`` is low during reset and while the block is disabled. While the
 block is enabled and not aligned it is high. Once aligned, beats 0 to 6 are
 accepted freely, and beat 7 is accepted under the rules of the Jalori-ULC
-specification, section Admission. With ``beam_ready`` high and markers in
-order, ``ant_ready`` never falls in steady state, which gives 8 cycles a
-subcarrier (11 with LANES = 3) through PRB changes. The first subcarrier
+specification, section Admission. The beat offered after seven beats of a
+subcarrier waits under the rules for beat 7 whatever its markers; one with
+``ant_sym`` is then taken as beat 0 and drops the partial subcarrier with
+its ALIGN_ERRORS count. With ``beam_ready`` high and markers in order,
+``ant_ready`` never falls in steady state with LANES = 4, which gives 8
+cycles a subcarrier through PRB changes. With LANES = 3, rule (c) holds
+beat 7 until 11 edges after the previous admission, so ``ant_ready`` is low
+for three cycles of every subcarrier offered back to back, which gives 11
+cycles a subcarrier. The first subcarrier
 after an enable applied at edge W waits for PRB 0's weights and is admitted
 at edge W + 73 at the earliest.
 
@@ -181,7 +187,10 @@ A beam at SHIFT 12 never reaches -32,768, so the builds agree there. ``beam_sym`
 only on beat 0 and mark the subcarrier as its input beat 0 did. With
 ``ant_sym`` on beat 0, both are high. ``beam_valid`` may fall between beats,
 for example with LANES = 3 or when the FIFO is empty, and the latency bound
-holds while ``beam_ready`` is high.
+holds while ``beam_ready`` is high. Beam d of a subcarrier admitted at edge
+A is offered from edge A + 15 + b(d) (Jalori-ULC specification, section
+Cycle budget), or from the edge that transfers the previous beam if that is
+later, so ``beam_valid`` never falls while a beam is waiting.
 
 Configuration
 =============
@@ -292,7 +301,12 @@ made later. The block samples or changes its registers at these edges:
        admission A of a subcarrier that begins a PRB while the block is
        enabled, or the edge T of an unexpected ``ant_sym``. PRB 0 starts
        after an enable, after the admission that begins PRB 272 and after
-       an unexpected ``ant_sym``.
+       an unexpected ``ant_sym``. The enable at the event's edge decides:
+       an event at W - 1 or earlier of a disable still starts at X + 3 (a
+       PRB 0 start then sets STATUS[0] from TABLE_SELECT, up to edge
+       W + 2), and an event at W or later starts nothing (an unexpected
+       ``ant_sym`` there still counts in SYM_ERRORS and makes the prepared
+       PRB 0).
    * - table reads
      - The generator reads the SRAM in cycles X + 3 and X + 4 of every
        preparation. A later start replaces the preparation, together with

@@ -762,7 +762,7 @@ did not show (run 006):
 
 Two changes follow. The tile's clock port now drives one buffer at the
 roots' centre, so that the wire up to it is common to every path in the
-tile. The top's repairs give the tiles' arcs early derates of 0.86 on
+tile. The top's repairs give the tiles' arcs early derates of 0.90 on
 delays and 1.3 on checks (``BLOCK_HOLD_DERATE``), fitted on the measured
 paths, where the view's hold slack then came within 5 ps of flat timing.
 These derates are in the flow alone; sign-off reads the unchanged
@@ -779,7 +779,7 @@ functional SDC sets (with it, the views counted the load twice and their
 clock-to-output read 12 to 14 ps longer at FF), the delays ask for an early
 derate of at most 0.917 at FF and 0.910 at SS, and the checks for at least
 1.19 at FF and 1.24 at SS without the tile's own 8 ps uncertainty. The
-flow's 0.86 and 1.3 hold with margin; the result is still judged by flat
+flow's 0.90 and 1.3 hold with margin; the result is still judged by flat
 timing, not by the derates.
 
 The flow reads the SDC once the wires are estimated (after the tree, at
@@ -1235,8 +1235,9 @@ throughput with ``beam_ready`` high         8 cycles a subcarrier (11 with LANES
 The antenna and beam budgets are tight because the front end abuts the
 block, and the configuration budgets are looser because the C-plane parser
 sits across the die. Every top output comes straight from a flop. The SRAM
-has a typical timing view only, so the constraints derate its own arcs by
-10% at both corners, and figures through it are estimates. Flat timing
+has a typical timing view only, so the constraints derate its own arcs, its
+delays and its setup and hold checks, by 10% at both corners, and figures
+through it are estimates. Flat timing
 across both levels must close at both corners, so the tile's hold repair
 keeps a few picoseconds of margin for the difference between flat and block
 timing.

@@ -102,7 +102,8 @@ signoff` at 12 threads in a fresh clone at commit ee17c9e (record
 
 The top's sign-off timing rests on the tile's Liberty views, which give
 each arc from the tile's longest paths, and on the SRAM's typical-only
-view, derated by 10%, so paths through either are estimates there; flat
+view, derated by 10% on its delays and on its setup and hold checks, so
+paths through either are estimates there; flat
 timing reads the tiles as netlists. Power and drop rest on the SRAM's
 power estimate and are estimates too.
 
