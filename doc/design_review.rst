@@ -123,7 +123,7 @@ runs are described in the Jalori-ULC verification, section Runs.
        and stitched into the chains like every other register.
      - The base's tree and scan steps with the spares in, the target
        check's count of spare flops, and the scan shift simulation (run
-       017: 16 spare flops in the tile and 62 at the top, all clocked
+       018: 16 spare flops in the tile and 62 at the top, all clocked
        through the tree and on a chain; every chain shifts)
    * - E2
      - The bench reads ``tests/cases/`` from the project's root, so an ECO
@@ -133,7 +133,7 @@ runs are described in the Jalori-ULC verification, section Runs.
      - The bench's patch points it at the patched copy's cases, and the
        ECO's sign-off configuration names the patched RTL, bench and cases.
      - The ECO's sign-off bench and gate simulation pass, and the locked
-       bench run on the ECO's netlist fails as it must (run 017: both, the
+       bench run on the ECO's netlist fails as it must (run 018: both, the
        locked bench on 48 beam words alone)
    * - E3
      - The change is a 16-input function of each part, not one bit, and no
@@ -143,7 +143,7 @@ runs are described in the Jalori-ULC verification, section Runs.
      - The patch is written by hand on the release's own data nets
        (``d0 | (d15 & ~(d14 | ... | d1))``) and mapped onto spares by
        script.
-     - The ECO's equivalence check against the patched RTL (run 017:
+     - The ECO's equivalence check against the patched RTL (run 018:
        passes, 6,425 registers' next states and 103 outputs)
    * - E4
      - The router moves neighbouring nets and clock trunks, and a spare
@@ -153,7 +153,7 @@ runs are described in the Jalori-ULC verification, section Runs.
        net, and the target check asks for an access point on every spare
        pin of the routed base.
      - The ECO's ``[frozen]`` figures (rerouted nets equal to the ECO's own)
-       and the target check on the routed base (run 017: 128 rerouted
+       and the target check on the routed base (run 018: 128 rerouted
        nets, 0 cells changed, V4 to M9 unchanged; an access point on all
        8,472 spare signal pins of both levels)
    * - E5
@@ -163,5 +163,5 @@ runs are described in the Jalori-ULC verification, section Runs.
      - Directed beams round to exactly -32,768 and below it at SHIFT 0 and
        10, for both polarizations and I and Q, with one at SHIFT 12 at its
        most negative beam.
-     - The patched bench's directed section (run 017: passes in the
+     - The patched bench's directed section (run 018: passes in the
        ECO's sign-off and in CI)

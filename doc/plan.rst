@@ -885,12 +885,14 @@ ran on M5 and the pins came 7 ps later than estimated. The stage reads the
 difference between the tiles' pins and the top's registers (mean arrivals
 at SS) on the estimate and on the extracted layout, and while the tiles
 have drifted earlier by more than half a stage it puts a ``BUFx4`` ahead
-of the tiles' trunk buffer, at most two. On run 017's routed top one stage
-took the drift from -24.5 to +3.9 ps; the stage then added 178 hold buffers instead of 606 (2,685 at the top in all), and sign-off's timing checks read +93.4 ps of setup and +11.3 ps of hold. This is a development
-result on run 017's databases, not a release run. Holding the clock nets to
-M4 and M5 instead, so that they route as estimated, took 3,086 hold
-buffers by global route on run 017's tree (2,507 without), most on the
-top's own paths, and was dropped.
+of the tiles' trunk buffer, at most two. In release 1.3's run (run 018)
+the tiles' pins had drifted -18.3 ps at SS on the routed top; one stage
+took that to +9.5 ps, 290 endpoints were under the stage's 12 ps of hold
+before its first repair (511 without the correction on run 017's routed
+top), and the stage added 115 hold buffers, 2,589 at the top in all.
+Holding the clock nets to M4 and M5 instead, so that they route as
+estimated, took 3,086 hold buffers by global route on run 017's tree
+(2,507 without), most on the top's own paths, and was dropped.
 
 Tile port budgets
 =================
@@ -1083,7 +1085,7 @@ share of the level's own cell area    2.1%            5.6%
 largest distance to a spare           21.4 um         38.6 um
 ====================================  ==============  ==================
 
-Release 1.2's run (run 017) placed 16 clusters in the tile (368 spares and
+Release 1.3's run (run 018) placed 16 clusters in the tile (368 spares and
 368 ties) and 62 at the top (4 decode; 1,434 and 1,434), and the largest
 distance to a spare of each kind on the routed layouts was 22.4 um in the
 tile and 57.0 um at the top.
@@ -1187,11 +1189,11 @@ than one setup uncertainty or the pattern finds other than 64 pins. On the
 second top's tree, the reserve's repair took part 1 from 77.4 to 142.7 ps
 with three resized cells, and left the least slack elsewhere (+34.1 ps on
 the estimate) and the hold repair's 2,068 buffers as they were.
-In release 1.2's run (run 017) the least slack at the rounding registers
-was 173.4 ps at the tree step (part 1; 179 to 183 ps for the others), the
-top's sign-off read +100.7 ps, and the ECO kept +79.3 ps in the flow's
-final report and +74.8 ps at its sign-off. The ECO took the decode
-clusters beside the four parts, 1.3 to 4.1 um from their registers' mean.
+In release 1.3's run (run 018) the ECO's sign-off read +77.3 ps on the
+patched rounding paths (``u_egress.round_up[2]`` to ``rounded[32]``), and
+its least setup, +47.1 ps, is the base's path from a tile's scan output to
+the ``scan_out[15]`` port. The ECO took the decode clusters beside the four
+parts, every gate within 6.5 um of its pins' mean.
 
 The patched model, cases and bench are ``eco/model.patch``,
 ``eco/cases.patch`` and ``eco/bench.patch``. The cases add directed beams
@@ -1281,21 +1283,22 @@ flop and clock gate in the tiles. Its least setup and hold into the tiles
 are reported on lines of their own, and the run fails when any tile copy
 has no timed path from ``scan_en``. ``make flat-timing-shift-bad`` must
 fail at SS twice, once with ``scan_en`` held low by case analysis and once
-with the period cut to the shift port budget. On release 1.1's routed
-layout (run 015, commit b842221) the run read:
+with the period cut to the shift port budget. On release 1.3's routed
+layout (run 018, commit fcbf22c) the run read:
 
 =========================================  ============  ============
 item                                       SS            FF
 =========================================  ============  ============
-``scan_en`` into a tile, least setup       +3,785.0 ps   +4,620.0 ps
-``scan_en`` into a tile, least hold        +321.2 ps     +204.8 ps
-whole design, least setup                  +3,785.0 ps   +4,620.0 ps
-whole design, least hold                   +17.7 ps      +7.4 ps
+``scan_en`` into a tile, least setup       +3,881.5 ps   +4,648.5 ps
+``scan_en`` into a tile, least hold        +305.3 ps     +208.9 ps
+whole design, least setup                  +3,881.5 ps   +4,648.5 ps
+whole design, least hold                   +25.9 ps      +10.1 ps
 =========================================  ============  ============
 
 The least setup at both corners is a ``scan_en`` path to a weight bank's
-scan flop. The least hold at each corner is the same path as in mode func,
-a path of the top's own at SS and a scan path inside a tile at FF.
+scan flop. The least hold at each corner is the same as in mode func: a
+path of the top's own at SS, and at FF the SRAM's ``we_in`` and a scan
+path inside a tile, both +10.1 ps.
 
 RTL freeze
 ==========

@@ -675,6 +675,10 @@ shows it:
   whose only sign lies in that window, such as a port that drives a value
   while ``scan_en`` is high, is not seen; the end of the run fails only if
   no reset followed the shift.
+- Flat timing adds any of the SRAM's four derates (0.90 and 1.10 on its
+  delays, 1.10 on its checks) that the constraints leave out, and prints
+  each as read or added. Only the reading branch has run (run 018: all four
+  read from the constraints); no run has left one out.
 
 Edges that the interface now fixes
 ==================================

@@ -97,11 +97,10 @@ ulc_top_SETUP_RESERVE = 110
 # (flow/scripts/eco_tile_clock.tcl): on run 017's routed top the tiles'
 # clock pins came 34.1 ps earlier at SS than on the estimate, against 11.5
 # ps for the spine's registers, and the ECO stage took 606 hold buffers.
-# With the correction, on that routed top in development, one stage took
-# the drift from -24.5 to +3.9 ps, and the stage added 178 hold buffers
-# (2,685 in all) with setup at +93.9 ps and hold at +11.3 ps.
+# In run 018 one stage took the drift from -18.3 to +9.5 ps, and the stage
+# added 115 hold buffers (2,589 at the top in all).
 # Clock nets held to M4 and M5, to route as estimated, took 3,086 hold
-# buffers by global route on the same tree (2,507 without).
+# buffers by global route on run 017's tree (2,507 without).
 ulc_top_BACKEND_EXTRA = CLOCK_TREE_TCL=flow/ulc_top/clock_tree.tcl \
   SCAN_REORDER=1 HOLD_BUFFER_PERCENT=10 PIN_MAX_TRANSITION=320 SLEW_MARGIN=30 BLOCK_HOLD_DERATE="u_tile_* 0.90 1.3" \
   ECO_TILE_CLOCK_PINS="u_tile_*/clk" ECO_TILE_CLOCK_TRUNK="clkbuf_tiles[0-9]+" ECO_TILE_CLOCK_STAGES=2

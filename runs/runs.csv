@@ -56,3 +56,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-25,ulc_top_eco,6_final,79.3,0,12.1,0,0,5469,release 1.2 metal-only saturation ECO: 32 spares; 96 nets on M2 to M4 clean at the first try (81 s); sign-off PASS: 0 cells added/moved/resized, 128 rerouted nets; setup +74.8 ps by sign-off
 017,2026-12-25,ulc_top,6_2_global_route,43.8,0,11.9,0,,,development on run 017's tree: clock nets held to M4 and M5; 751+274 hold buffers at global route (3086 in all); dropped
 017,2026-12-25,ulc_top,6_final,93.9,0,11.3,0,0,,development on run 017's routed top: ECO stage tile clock correction (1 BUFx4; drift -24.5 to +3.9 ps); 178 ECO hold buffers (2685 in all); sign-off timing +93.4/+11.3 ps; flat +81.9 ps setup SS and +10.1 ps hold FF
+018,2026-12-25,ulc_tile,6_final,31.7,0,10.1,0,0,3077,release 1.3 (fcbf22c): one make signoff at 12 threads; tile as in release 1.2; timing ECO 528 s; sign-off PASS and release run PASS
+018,2026-12-25,ulc_top,6_final,48.8,0,10.1,0,0,5434,release 1.3 base: SRAM checks derated 10%; ECO stage tile clock correction (1 BUFx4; drift -18.3 to +9.5 ps); 2071+403+115 = 2589 hold buffers (target 3000 met); timing ECO 1215 s; sign-off PASS (setup +48.3 ps; hold +10.1 ps at the SRAM's we_in)
+018,2026-12-25,ulc_top_eco,6_final,53.7,0,11.8,0,0,5434,release 1.3 metal-only saturation ECO: 32 spares; 96 nets on M2 to M4 clean at the first try (76 s); sign-off PASS: 0 cells added/moved/resized, 128 rerouted nets; setup +47.1 ps by sign-off (+77.3 ps on the patched rounding paths)
