@@ -9,35 +9,34 @@ for each carrier, each with its own front end abutting its south edge. The
 block holds 16 hardened ``ulc_tile`` copies and one ``fakeram7_2048x39``
 index SRAM, whose kit views are typical only and whose layout is empty.
 
-Both levels are signed off. In run 012 (``make signoff`` in a fresh
-clone, stages at commit b6ebb34, sign-off runs and own checks at 19936e3,
-record ``runs/012_eco_skew_signoff.rst``) the whole sign-off runs of
-``ulc_tile`` and ``ulc_top`` ended SIGNOFF PASS, and flat timing of both
-levels passed at SS and FF. Every figure below is from run 012 unless
-another run is named. Timing figures of the top rest on the tile's Liberty
-view and on the SRAM's typical-only view, and power and drop figures on
-the SRAM's power estimate, so all of them are estimates.
+The top to integrate is release 1.3's top with its metal-only ECO,
+``ulc_top_eco``, whose beams saturate symmetrically: a beam that rounds to
+-32,768 or below leaves as -32,767 (0x8001), and the positive bound is
+32,767 (Jalori-ULC interface specification, section Beam output). The base
+top, ``ulc_top``, is the same layout without the ECO's wiring, and its
+beams reach -32,768 (0x8000); it is handed off as the layout that the ECO
+was made on. The two have
+the same outline, pins, placement, clock tree, scan chains and layers from
+V4 up.
 
-Release 1.1 (run 015, record ``runs/015_release_1_1_hold.rst``; run 014
-built the same tree, record ``runs/014_release_1_1.rst``) changes the
-top's clock tree, its hold buffers and the order of the top's own scan
-chains along the new clock leaves: the outline, pins, pin order, bump plan
-and chain lengths are those of run 012. The tile was built again on the
-same floorplan and pins and signed off again for scan enable timed in
-shift mode. Its timing,
-clock and power figures are in the README and the run record; the tables
-of clock figures, port slack, power and drop below are still run 012's.
-The hand-off SDC check of this section passed at the top on run 013's
-routed top and on those of runs 014 and 015 (``make handoff``).
+Release 1.3 is commit fcbf22c. In run 018 (``make signoff`` in a fresh
+clone, record ``runs/018_release_1_3.rst``) the whole sign-off runs of
+``ulc_tile``, ``ulc_top`` and ``ulc_top_eco`` ended SIGNOFF PASS, and flat
+timing of the base top with the tiles passed at SS and FF in both modes.
+Every figure below is from run 018 and of ``ulc_top_eco`` unless another
+run or level is named. Timing figures of the top rest on the tile's
+Liberty view and on the SRAM's typical-only view, and power and drop
+figures on the SRAM's power estimate, so all of them are estimates.
 
 Deliverables
 ============
 
-``make handoff`` writes one folder a level, ``build/handoff/ulc_top`` and
-``build/handoff/ulc_tile``, and fails when a file is missing or empty. Each
-folder has a ``manifest.sha256`` of its files. In the clone of run 012 it
-wrote both folders, 11 files each, from that run's databases
-(``HANDOFF ulc_tile PASS`` and ``HANDOFF ulc_top PASS``).
+``make handoff`` writes one folder a level, ``build/handoff/ulc_top_eco``,
+``build/handoff/ulc_top`` and ``build/handoff/ulc_tile``, and fails when a
+file is missing or empty. Each folder has a ``manifest.sha256`` of its
+files. In the clone of run 018 it wrote the three folders, 11 files each,
+from that run's databases (``HANDOFF ulc_tile PASS``, ``HANDOFF ulc_top
+PASS`` and ``HANDOFF ulc_top_eco PASS``).
 
 .. list-table::
    :header-rows: 1
@@ -52,21 +51,22 @@ wrote both folders, 11 files each, from that run's databases
      - abstract, pins and obstructions
    * - ``LEVEL_ss.lib``, ``_tt``, ``_ff``
      - timing views from the routed database with its extracted parasitics,
-       written from the func constraints without their driving cell
+       written one corner a session from the func constraints without their
+       driving cells and output loads
    * - ``LEVEL.v``
-     - final netlist with the stitched scan chains
+     - final netlist with the stitched scan chains and the spare cells
    * - ``LEVEL_ss.spef``, ``_tt``, ``_ff``
      - parasitics of the routed database at each corner
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as sign-off reads them, with the
        register that the port budgets count from named in the file
 
-The kit has one OpenRCX rule file with a single model, so the three SPEF
-files carry the same values and the corners differ only in their cell
-libraries. They equalled sign-off's own extraction of run 007 at both
-levels; those of run 012 were not compared.
+The ECO's folder is complete on its own: its GDS holds the tiles, and its
+netlist instantiates the same ``ulc_tile``. The kit has one OpenRCX rule
+file with a single model, so the three SPEF files carry the same values
+and the corners differ only in their cell libraries.
 
-The netlist of ``ulc_top`` instantiates ``ulc_tile`` 16 times and the SRAM
+The netlist of the top instantiates ``ulc_tile`` 16 times and the SRAM
 once, without their contents. Timing the top flat needs the tile's netlist
 and its SPEF read once for each instance (``u_tile_p{pol}_c{col}``). At the
 chip, the top's Liberty view is enough, since its arcs include the paths
@@ -86,14 +86,15 @@ files do not set them so.
 Before it writes the manifest, ``make handoff`` times the hand-off netlist
 with its SPEF at the three corners twice, in OpenSTA with the written SDC
 and in OpenROAD with the project's own, and every port's worst setup and
-hold slack must agree within 0.01 ps. ``make handoff-sdc-bad`` names
+hold slack must agree within 0.01 ps; in run 018 they did for 232 ports of
+the tile and 377 of each top, in both modes. ``make handoff-sdc-bad`` names
 another register in a copy of the tile's func file and must fail. The
 chip's own constraints do not need these files.
 
 Outline and placement
 =====================
 
-.. list-table:: Outline and pins (LEF of run 012, the same as runs 007 and 010)
+.. list-table:: Outline and pins (LEF of run 018, the same since run 007)
    :header-rows: 1
    :widths: 35 65
 
@@ -117,7 +118,7 @@ Outline and placement
 The pin order is frozen with the outline. From west to east, with the bits
 of a bus from bit 0 in the west:
 
-.. list-table:: South-edge pin groups (LEF of run 012)
+.. list-table:: South-edge pin groups (LEF of run 018)
    :header-rows: 1
    :widths: 34 12 27 27
 
@@ -189,7 +190,7 @@ Placement rules:
   must be blocked too.
 - The supply mesh reaches the west and east edges (M1, M2, M6 and M8 ends)
   and the outer tiles abut them, so a neighbour's metal must keep the
-  layer's spacing from the outline. We did not derive a halo, and the edges
+  layer's spacing from the outline. No halo was derived, and the edges
   against a neighbour were not checked (section Not run).
 - The south edge is for the front end's abutting wires. Inside the block
   a margin of 8.016 um lies between the pins and the first tile row.
@@ -263,7 +264,7 @@ no bump pads and no Pad-layer vias, which the chip adds.
      - each rail's M9 straps under its pads, 3 a bump, 108 a rail
 
 Power on the workload run (the full-rate bench run at 943 ps), at TT and
-0.7 V, as sign-off counts it in run 012 (estimate):
+0.7 V, as sign-off counts it in run 018 (estimate):
 
 .. list-table::
    :header-rows: 1
@@ -272,22 +273,23 @@ Power on the workload run (the full-rate bench run at 943 ps), at TT and
    * - part
      - power (mW)
      - current, each rail (mA)
-   * - 16 tiles, 9.253 mW each from the tile's own run
-     - 148.1
-     - 211.5
+   * - 16 tiles, 9.33 mW each from the tile's own run
+     - 149.4
+     - 213.4
    * - SRAM, 2.98 mW from its Liberty and the 3 mW estimate added
      - 6.0
      - 8.5
-   * - top's own cells (4.6 mW of it in the clock)
-     - 22.5
-     - 32.1
+   * - top's own cells (5.52 mW of it in the clock network)
+     - 22.1
+     - 31.6
    * - whole block
-     - 176.6
-     - 252.3
+     - 177.4
+     - 253.5
 
-VDD and VSS carry the same 252 mA, about 7 mA a bump on average. Sign-off
-adds the 3 mW estimate to what the SRAM's Liberty states, so the SRAM
-counts about 6 mW.
+VDD and VSS carry the same 253 mA, about 7 mA a bump on
+average. Sign-off adds the 3 mW estimate to what the SRAM's Liberty states.
+The top's own cells include the 1,434 spare cells and their ties (1,402
+unused in the ECO's top), whose flops are clocked and draw clock power.
 
 The static drop may take 2% of the supply on each rail, shared as 1.5% from
 the bumps to the tiles' M5 pins and 0.5% inside a tile (10.5 mV and 3.5 mV
@@ -295,7 +297,7 @@ at 0.7 V). Sign-off computes it with ideal supplies at the feed points, so
 any drop in the bumps, the package and the chip's grid above them comes on
 top of these figures.
 
-.. list-table:: Static drop at TT on the workload (run 012, estimate)
+.. list-table:: Static drop at TT on the workload (run 018, estimate)
    :header-rows: 1
    :widths: 16 10 22 22 30
 
@@ -307,28 +309,28 @@ top of these figures.
    * - top
      - VDD
      - 1.5% (10.5 mV)
-     - 0.907% (6.35 mV)
-     - in ``u_tile_p1_c7`` at (317.76, 283.398) um
+     - 0.911% (6.38 mV)
+     - ``u_tile_p1_c7`` at (317.76, 283.398) um
    * - top
      - VSS
      - 1.5% (10.5 mV)
-     - 0.913% (6.39 mV)
-     - in ``u_tile_p1_c5`` at (317.952, 123.75) um
+     - 0.920% (6.44 mV)
+     - ``u_tile_p1_c5`` at (317.952, 123.75) um
    * - tile
      - VDD
      - 0.5% (3.5 mV)
-     - 0.179% (1.25 mV)
-     - tile output buffer at its east edge
+     - 0.130% (0.91 mV)
+     - ``clkload66`` at (69.768, 11.61) um
    * - tile
      - VSS
      - 0.5% (3.5 mV)
-     - 0.136% (0.95 mV)
-     - clock leaf buffer at its east edge
+     - 0.160% (1.12 mV)
+     - ``output915`` at (70.335, 34.02) um
 
-The worst figures of the two levels add to 1.092% (``make ir-sum``), within 2%, and each
-level is within its own share. Since run 009 the first row of the top
-holds no cells under the pins, whose VSS rail had no via to the trimmed M5
-straps there.
+The worst figures of the two levels add to 1.080% (``make ir-sum``), within
+2%, and each level is within its own share. The first row of the top holds
+no cells under the pins, whose VSS rail has no via to the trimmed M5 straps
+there.
 
 Clock
 =====
@@ -341,11 +343,13 @@ SRAM's clock pin. There is no clock divider, gate or second clock at the
 boundary.
 
 The top's tree is built by its own script (Jalori-ULC specification,
-section Clocking). In the ECO stage two registers of the column tree
-took three ``BUFx4`` stages ahead of their clock pins, which moved their
-arrivals alone.
+section Clocking). The flow's timing ECO stage on the routed top then puts
+``BUFx4`` stages ahead of the tiles' clock trunk while the tiles' pins are
+clocked earlier than on the estimate that the tree was balanced on
+(one stage in run 018), and gives a register that misses setup a later
+clock. The metal-only ECO leaves the tree as it is.
 
-.. list-table:: Clock figures of run 012, arrivals in ps after the edge at the ``clk`` pin
+.. list-table:: Clock figures of run 018, arrivals in ps after the edge at the ``clk`` pin
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -353,42 +357,44 @@ arrivals alone.
      - SS
      - TT
      - FF
-   * - mean arrival at the top's registers
-     - 453.6
-     - 345.4
-     - 283.3
-   * - earliest and latest top register
-     - 349.4, 649.0
-     - 265.8, 509.2
-     - 217.9, 427.8
-   * - skew over the top's registers
-     - 299.5
-     - 243.4
-     - 210.0
-   * - port register furthest from the mean (limit 47.15)
-     - 36.5
-     - 27.8
-     - 22.0
-   * - tiles' registers, earliest and latest (flat timing)
-     - 420.9, 467.0
+   * - mean arrival at the top's registers (sign-off)
+     - 446.3
+     - 341.7
+     - 280.0
+   * - earliest and latest top register (flat timing of the base top)
+     - 416.8, 468.2
      - not run
-     - 269.9, 304.1
+     - 264.7, 308.4
+   * - port register furthest from the mean (limit 47.15)
+     - 20.0
+     - 11.7
+     - 10.6
+   * - tiles' registers, earliest and latest (flat timing of the base top)
+     - 461.3, 506.2
+     - not run
+     - 297.5, 328.8
    * - clock tree path in the Liberty view, min and max (rise)
-     - 332.7, 648.4
-     - 253.9, 506.4
-     - 209.0, 426.3
+     - 391.9, 281.2
+     - 302.3, 225.4
+     - 247.1, 191.7
    * - ``clk`` pin capacitance in the Liberty view (fF)
-     - 2.39
-     - 2.57
-     - 2.85
+     - 2.48
+     - 2.66
+     - 2.94
    * - worst clock pin slew (limit 60 at TT)
      - not judged
-     - 56.8, none over
+     - 37.1, none over
      - not judged
 
+The views' clock tree paths do not bound the registers' arrivals: their
+max_clock_tree_path lies below their min_clock_tree_path at every corner,
+and both below the top's registers (the writer, OpenSTA's
+``write_timing_model``, was not traced). Chip-level timing should take the
+block's insertion delay from the registers' arrivals above, not from the
+views' clock tree paths.
+
 The clock pin drives one ``BUFx24`` beside it, so its capacitance is that
-buffer's input and a few microns of wire (about 19 fF in run 007, when the
-builder's root stood at the registers' centre).
+buffer's input and a few microns of wire.
 
 The same arrivals hold in mode shift, since the tree is the same.
 
@@ -399,9 +405,8 @@ must balance the ``clk`` pin that much earlier than those registers. A
 neighbour register clocked later than the mean by some delay takes that
 delay from the setup budget of the block's inputs it drives, and needs as
 much extra hold on the block's outputs it captures. Chip-level timing with
-the block's Liberty view needs no such setting, because the view's arcs
-count from the ``clk`` pin and its clock tree path gives the insertion
-delay.
+the block's Liberty view needs no such setting for the block's own arcs,
+which count from the ``clk`` pin.
 
 The scan shift clock is ``clk`` itself at 10 ns (100 MHz). Every port has
 3.0 ns in shift.
@@ -412,13 +417,13 @@ Port timing
 Every port has a buffer at its pin. Every output is driven by a flip-flop
 through that buffer, and ``scan_out[15:0]`` come from the last scan flop of
 a tile through buffers alone. The inputs reach registers of the top, some
-through a few gates (``ant_valid`` passes a NAND, an inverter and two
-buffers to the enable of the ingress data clock gate), and
+through a few gates (``ant_valid`` to the enable of the ingress data
+clock gate), and
 ``scan_in[15:0]`` go to the first scan flop of a tile. In func the budgets
 are these, each counted from the mean arrival (section Clock) with a
 minimum of 0:
 
-.. list-table:: Port budgets and slack (sign-off of run 012, on the tile's view, estimate)
+.. list-table:: Port budgets and slack (hand-off SDC check of run 018, on the tile's view, estimate)
    :header-rows: 1
    :widths: 38 8 14 20 20
 
@@ -430,58 +435,58 @@ minimum of 0:
    * - ``ant_valid``, ``ant_data``, ``ant_sym``, ``ant_prb``
      - in
      - 330
-     - +97.1 (``ant_valid``)
-     - +11.2
+     - +130.8 (``ant_valid``)
+     - +11.8
    * - ``ant_ready``
      - out
      - 330
-     - +369.3
-     - +99.8
+     - +372.3
+     - +94.3
    * - ``beam_ready``
      - in
      - 330
-     - +161.6
-     - +13.8
+     - +216.5
+     - +19.9
    * - ``beam_valid``, ``beam_data``, ``beam_sym``, ``beam_prb``
      - out
      - 330
-     - +384.9
-     - +59.4
+     - +384.5 (``beam_valid``)
+     - +50.0
    * - ``cfg_valid``, ``cfg_data``, ``cfg_last``
      - in
      - 470
-     - +180.1
-     - +15.0
+     - +158.0 (``cfg_last``)
+     - +15.5
    * - ``cfg_ready``
      - out
      - 470
-     - +214.4
-     - +100.3
+     - +222.8
+     - +92.3
    * - ``rsp_ready``
      - in
      - 470
-     - +168.4
-     - +21.1
+     - +169.7
+     - +20.8
    * - ``rsp_valid``, ``rsp_data``, ``rsp_last``
      - out
      - 470
-     - +173.6
-     - +91.6
+     - +108.6 (``rsp_data[22]``)
+     - +83.5
    * - ``rst_n``
      - in
      - 470
-     - +147.4
-     - +17.0
+     - +152.9
+     - +15.3
    * - ``scan_in``
      - in
      - 330
-     - +170.0
-     - +20.0
+     - +186.6 (``scan_in[7]``)
+     - +15.7
    * - ``scan_out``
      - out
      - 330
-     - +110.8
-     - +76.7
+     - +53.7 (``scan_out[15]``)
+     - +62.5
    * - ``scan_en``
      - in
      - 330
@@ -490,8 +495,7 @@ minimum of 0:
 
 The antenna and beam budgets are tight because the front end abuts the
 block, and ``ant_valid`` has the smallest setup margin of the block's
-inputs. The
-configuration budgets are wider because the C-plane parser sits across the
+inputs. The configuration budgets are wider because the C-plane parser sits across the
 die. ``scan_en`` is held at 0 in mode func, and the Liberty views, written
 from the func constraints, have no arc on it. In mode shift it is timed on
 the shift budgets (3,000 ps at most, 0 ps at least) to the SE pin of every
@@ -501,7 +505,7 @@ The constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every
 output with 10 fF. The Liberty views were written without the driving cell,
 so the chip's own drivers apply, and their output arcs cover loads from
 1.44 to 92.16 fF. No pin of the top is over the kit's 320 ps slew at any
-corner; the worst is 278 ps at SS, inside the top.
+corner (sign-off's electrical check).
 
 Reset
 =====
@@ -583,9 +587,10 @@ The block has 20 chains with full scan, and mode shift runs ``clk`` at
 through the four chains of tile k, ``u_tile_p{pol}_c{col}`` with
 k = 8 pol + col, to ``scan_out[k]``. Chains 16 to 19 hold the top's own
 flops. The lengths are those that the scan shift simulation traced in the
-final netlist of run 012 (the same as runs 007 and 010):
+final netlists of run 018 (the base top's; the ECO changes no scan flop or
+chain, which its ``[frozen]`` table holds):
 
-.. list-table:: Chains (final netlist of run 012)
+.. list-table:: Chains (final netlists of run 018)
    :header-rows: 1
    :widths: 20 25 55
 
@@ -593,19 +598,18 @@ final netlist of run 012 (the same as runs 007 and 010):
      - flops each
      - notes
    * - 0 to 15
-     - 2,651
-     - tile chains of 663, 663, 663 and 662 flops, and ``scan_out`` is
-       the complement of the bit shifted in
-   * - 16, 17, 18
-     - 1,592
-     - top's own flops, ``scan_out`` true
-   * - 19
-     - 1,590
-     - top's own flops, ``scan_out`` true
+     - 2,667
+     - tile chains of 667, 667, 667 and 666 flops, and ``scan_out`` is the
+       complement of the bit shifted in
+   * - 16 to 19
+     - 1,607
+     - top's own flops, and ``scan_out`` is the complement of the bit
+       shifted in
 
-The block has 48,782 scan flops (6,366 in the top, 2,651 in each tile) and
-no flop off a chain. The longest chain takes 2,651 shift cycles, 26.5 us at
-100 MHz.
+The block has 49,100 scan flops (6,428 in the top, 2,667 in each
+tile) and no flop off a chain; the spare flip-flops (62 in the top, 16 in
+each tile) are among them. The longest chain takes 2,667 shift cycles,
+26.7 us at 100 MHz.
 
 ``scan_en`` drives the scan enable of every scan flop and the SE pin of
 every clock gate (41 in the top, 16 in each tile), so all clocks run while
@@ -622,6 +626,49 @@ it is high. During shift:
   after any scan use.
 - After scan use every control register holds chain data, so a reset is
   needed before function.
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells for a later change in metal alone
+(Jalori-ULC specification, section Spare cells and metal-only changes, for
+the kinds of a cluster and their spacing). Each spare's inputs are held
+low by a ``TIELOx1`` of its own and its outputs are open; the gates and
+ties are ``dont_touch`` in the routed databases. The spare flip-flops are
+clocked from the register tree as sinks of their region and lie on the
+scan chains.
+
+.. list-table:: Spare cells in run 018's routed layouts (the top's before the ECO took 32 of them)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``ulc_tile``, each copy
+     - ``ulc_top``
+   * - clusters
+     - 16
+     - 62 (4 decode clusters)
+   * - spare cells and ties
+     - 368 and 368 ties
+     - 1,434 and 1,434 ties
+   * - spare flip-flops
+     - 16
+     - 62
+   * - largest distance from a cell to a spare of each kind
+     - 22.4 um (planned 25 um)
+     - 57.0 um (planned 60 um)
+   * - spare signal pins with an access point
+     - all 1,728
+     - all 6,744
+
+The ECO took 32 of the top's spares (8 ``INVx2``, 16 ``NOR4xp75``, 4
+``NAND4xp75`` and 4 ``NAND2x1``), one decode cluster beside each of the
+four rounding parts, so 1,402 spares remain free at the top; the tiles'
+spares are all free. The ECO changed M1 (via landings), V1, M2, V2, M3, V3
+and M4 only, and left V4 to M9, the placement, the base layers and the
+clock tree as they were. A later metal-only change is made the same way on the routed top that
+it changes (specification, section Metal-only ECO flow). The spares' cost on the workload is in the
+power figures above: the spare flip-flops take 0.505 mW with their clock pins, in all 16 tiles and the top.
 
 Index SRAM
 ==========
@@ -655,25 +702,22 @@ pin plan needs the top placed and routed again.
 Not run
 =======
 
-These were not run or not checked for run 012, and nothing above covers
+These were not run or not checked for run 018, and nothing above covers
 them:
 
 - ATPG. There are no patterns and no capture simulation, and fault
   coverage is unknown. The scan shift simulation only shifts.
-- Timing of a capture cycle after shift, and of ``scan_en`` from a top pin
-  to the tiles' SE pins as one path (the tiles' views have no arc on it;
-  each level times its own part on its shift budgets). Equivalence and the RTL comparison ran with
-  ``scan_en`` at 0, without the scan outputs.
+- Timing of a capture cycle after shift. ``scan_en`` from the top's pin to
+  the tiles' SE pins is timed as one path only by flat timing in mode shift
+  (the tiles' views have no arc on it). Equivalence and the RTL comparison
+  ran with ``scan_en`` at 0, without the scan outputs.
 - Dynamic IR drop. The drop is static, with ideal supplies at the feed
   points, and current density is not judged.
 - Crosstalk and signal integrity. Timing reads coupling capacitance as
   ground capacitance, and no noise analysis was run.
 - Separate RC corners. The kit has one rule set, so SS and FF differ only
   in the cells.
-- DRC on the whole top. The deck ran on 238 of 1,188 windows, and 331,774
-  markers in 17 rules that stock blocks also break were not judged. The
-  tile ran on 36 of 64 windows, with 14,250 markers in 11 such rules not
-  judged.
+- DRC on the whole top. The deck ran on 238 of 1,188 windows, and 337,582 markers in 17 rules that stock blocks also break were not judged (the ECO's top; 337,584 on the base). The tile ran on 36 of 64 windows, with 15,374 markers in 12 such rules not judged.
 - LVS with devices. The kit has no LVS deck, so the GDS's metal and vias
   were traced to the cells' pins, the tiles were traced to their pins only,
   and the SRAM was taken as its LEF pins.
