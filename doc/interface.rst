@@ -171,8 +171,8 @@ bits of ``beam_data``   contents
 
 The values are ``y(pol, d)`` of the Jalori-ULC specification, section
 Function and formats, with the SHIFT value that belongs to the subcarrier's
-symbol (section Effect points). The two builds of release 1.2 differ in
-one value only:
+symbol (section Effect points). The two builds of release 1.3 (as of
+release 1.2) differ in one value only:
 
 ===============================  ==========================================
 build                            a beam that rounds to -32,768 or below

@@ -84,9 +84,9 @@ forms the exact complex product ``x*w`` (``re = xI*wI - xQ*wQ``,
 - the beam ``y(pol, d) = sat16(rne_s(Y))`` with s = SHIFT (0 to 12), which
   is ``sat16(Y)`` for s = 0.
 
-The beam index is ``8*pol + d``. In release 1.2's base, as in the releases
-before it, ``sat16`` clamps to -32,768 and 32,767. Release 1.2's metal-only
-ECO (section Spare cells and metal-only changes) makes it symmetric, so a
+The beam index is ``8*pol + d``. In the base of releases 1.2 and 1.3, as
+in the releases before them, ``sat16`` clamps to -32,768 and 32,767. Their
+metal-only ECO (section Spare cells and metal-only changes) makes it symmetric, so a
 beam that rounds to -32,768 or below leaves as -32,767 (0x8001) and can be
 negated or conjugated downstream in 16 bits. No beam at s = 12 reaches
 -32,768, since Y is at most 2^26 in magnitude.
