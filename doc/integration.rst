@@ -94,7 +94,7 @@ chip's own constraints do not need these files.
 Outline and placement
 =====================
 
-.. list-table:: Outline and pins (LEF of run 018, the same since run 007)
+.. list-table:: Outline and pins (LEF of run 018, the same as run 012's)
    :header-rows: 1
    :widths: 35 65
 
